@@ -1,0 +1,373 @@
+Field motion estimator
+======================
+
+``motion_estimator`` finds one motion vector for each block of an interlaced field.
+It is one flat block on ASAP7 at 1.0 GHz, shared by the main and the picture-in-picture paths of a frame-rate converter.
+For each block it evaluates eight candidate vectors at ``LANES`` horizontal offsets each and sends the cheapest on the vector stream.
+A cadence detector finds 2:2 and 3:2 film in each of 32 regions of a picture, and a block in a locked region is matched as a woven film frame instead of a field pair.
+The interpolator's 517-bit read-data bus crosses the block through two free-running register stages.
+
+The ports, packet formats and registers are given in the interface description.
+This document gives the function, the schedule and the physical plan.
+
+Terms
+-----
+
+A block is 8 pixels wide and 4 field lines high, at pixel ``x = 8c`` and field line ``y = 4r`` of block column ``c`` and block row ``r``.
+Field n is the field being processed.
+The window holds three stored fields, numbered by their distance ``d`` = 1, 2, 3 from field n in the pass's direction.
+``h = (LANES - 1) / 2`` is the largest lane offset.
+Division written as ``floor(a / 2)`` rounds toward minus infinity, and ``trunc(a / 2)`` rounds toward zero.
+
+Candidates
+----------
+
+Every block evaluates eight candidates.
+The index sets the penalty and breaks ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - candidate
+     - source
+   * - 0
+     - left
+     - winner of block ``c-1`` of the same row, invalid at ``c = 0``
+   * - 1
+     - above
+     - winner entry of vector memory word ``c``
+   * - 2
+     - above-right
+     - winner entry of word ``c+1``, invalid at ``c = W-1``
+   * - 3
+     - temporal
+     - temporal entry of word ``c``
+   * - 4
+     - temporal right
+     - temporal entry of word ``c+1``, invalid at ``c = W-1``
+   * - 5
+     - zero
+     - (0, 0), always valid
+   * - 6
+     - update 0
+     - base plus ``U[(2c) mod 8]``, always valid
+   * - 7
+     - update 1
+     - base plus ``U[(2c + 1) mod 8]``, always valid
+
+The base of the updates is the left candidate when it is valid and (0, 0) otherwise.
+The update table ``U`` is (+9, 0), (-9, 0), (0, +1), (0, -1), (+9, +1), (-9, -1), (0, +2), (0, -2), as (``vx``, ``vy``) in the block's own mode.
+
+There are two vector memories, one for each mode, and every word holds a winner entry and a temporal entry.
+The winner entry of candidates 1 and 2 is taken from whichever memory holds a valid one.
+The temporal entry is read from the memory of the block's mode.
+Both memories hold the same temporal entry.
+
+A candidate from the other mode is converted before the update is added.
+A field-pair vector becomes woven by doubling ``vy``, and a woven vector becomes field-pair with ``trunc(vy / 2)``.
+``vx`` is not changed.
+Each candidate is then clamped to ``|vx| <= 96 - h`` and to ``|vy| <= 8`` in field-pair mode or ``|vy| <= 16`` in woven mode.
+Clamping keeps every lane and every winner inside the search range of 96 pixels and 8 field lines.
+An invalid candidate is matched like any other in its slot, and its result is discarded.
+
+Matching
+--------
+
+A candidate (``vx``, ``vy``) is matched at lane offsets ``o = L - h - s`` for lanes ``L`` = 0 to ``LANES - 1``.
+The reference span starts at pixel ``S = x + vx - h``, and ``s0 = S mod 16`` is its position in its word.
+The shift ``s`` is ``max(0, s0 - (25 - LANES))``.
+It is 0 at up to 9 lanes and at most 3 at 13, and it lets a span of ``7 + LANES`` pixels fit in two words.
+``C(i, j)`` is pixel ``j`` of line ``i`` of field n's current block, and ``F_d(l, p)`` is pixel ``p`` of window line ``l`` of the field at distance ``d``.
+The window line of field line ``y + i + a`` is ``8 + i + a``.
+
+**Field-pair mode.**
+The vector is the displacement to the field at distance 2, and the field at distance 1 is matched at half of it.
+
+.. code-block:: text
+
+   SAD(o) = sum over i = 0..3, j = 0..7 of
+              | C(i, j) - F_2(8 + i + vy, x + j + vx + o) |
+            + | C(i, j) - F_1(8 + i + floor(vy / 2), x + j + floor((vx + o) / 2)) |
+
+**Woven-frame mode.**
+The woven block is field n and its partner field, either n-1 or n+1.
+The reference frame is the field at distance 2, which has field n's parity, and the field at distance 1 or 3 (the other reference), which has the partner's.
+With ``P`` the parity of field n, line ``i`` of field n lies on frame line ``2(y + i) + P`` and line ``i`` of the partner on ``2(y + i) + 1 - P``.
+A frame line ``f`` of the current block is compared with frame line ``f + vy`` of the reference frame, which lies in the reference field of parity ``(f + vy) mod 2`` at field line ``floor((f + vy) / 2)``.
+
+.. code-block:: text
+
+   SAD(o) = sum over i = 0..3, j = 0..7 of
+              | C(i, j)  - R(P + vy,     i, x + j + vx + o) |
+            + | Cp(i, j) - R(1 - P + vy, i, x + j + vx + o) |
+
+   R(a, i, p) = F_e(8 + i + floor(a / 2), p)   with e = 2 if a mod 2 = P, else the other reference
+
+``Cp`` is the partner's co-located block.
+
+**Cost and selection.**
+The cost of a lane is its 14-bit SAD plus the 8-bit penalty of its candidate.
+The winner is the lane with the lowest cost over all valid candidates.
+Ties go to the lower candidate index, then to the smaller ``|o|``, then to the negative ``o``.
+The winner is (``vx + o``, ``vy``) in the block's mode, with its cost, candidate index and ``o``.
+
+Mode decision
+-------------
+
+The mode of a block comes from the lock and phase of its region, latched for the stream at the statistics pass header.
+Region column ``min(7, c div RW)`` and region row ``min(3, r div RH)`` give region ``8 * row + column``.
+``CONTROL`` set to field-pair, or a region without lock, gives field-pair mode against distances 1 and 2.
+Otherwise the phase gives the field's place in its film frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lock
+     - phase
+     - place of field n
+   * - 2:2
+     - q = 0
+     - first (A)
+   * - 2:2
+     - q = 1
+     - second
+   * - 3:2
+     - j = 0
+     - first (A)
+   * - 3:2
+     - j = 1
+     - second
+   * - 3:2
+     - j = 2
+     - first (B)
+   * - 3:2
+     - j = 3
+     - second
+   * - 3:2
+     - j = 4
+     - repeated third
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - forward pass
+     - backward pass
+   * - first (A)
+     - woven, partner n+1, distances 1 and 2
+     - woven, partner n+1, distances 2 and 3
+   * - first (B)
+     - woven, partner n+1, distances 1 and 2
+     - field-pair
+   * - second
+     - woven, partner n-1, distances 2 and 3
+     - woven, partner n-1, distances 1 and 2
+   * - repeated third
+     - field-pair
+     - woven, partner n-1, distances 1 and 2
+
+In 3:2 film the previous frame of a repeated third field lies at distances 3 and 4, and in a backward pass the next frame of a first (B) field does.
+Distance 4 is not in the window, so those blocks are matched as field pairs.
+
+Cadence detector
+----------------
+
+In a statistics pass, every block adds two sums of absolute differences at zero displacement to its region.
+
+.. code-block:: text
+
+   D1 = sum over i = 0..3, j = 0..7 of | C(i, j) - F_1(8 + i, x + j) |
+   D2 = sum over i = 0..3, j = 0..7 of | C(i, j) - F_2(8 + i, x + j) |
+
+Each region keeps two 23-bit saturating sums, cleared at the statistics pass header.
+A block's sums are at most 8,160 and a 1080i region has about 1,012 blocks, so the sums keep low-contrast differences that a per-block scaling would lose.
+After the last block of the pass (``c = W - 1``, ``r = H - 1``), each region pushes the entry (``D1 >> 7``, ``D2 >> 7``) of 16 bits each into its history and the stream's field count rises by one, up to 8.
+
+The history keeps eight entries per region and stream, ``k = 0`` the newest, so at the header of field n's statistics pass entry ``k`` belongs to field ``n - 1 - k``.
+At that header the lock and phase of every region of the stream are computed and latched for all passes of the field.
+A region has no lock while the stream's field count is below 8.
+Otherwise, with the shadowed thresholds:
+
+- 3:2 lock with phase ``j`` (0 to 4) holds when, for every ``k`` from 0 to 7, entry ``k`` has ``D2 <= REPEAT_MAX`` if ``k mod 5 = j`` and ``D2 >= MOTION_MIN`` otherwise.
+- Failing that, 2:2 lock with phase ``q`` (0 or 1) holds when, for every ``k``, entry ``k`` has ``D1 <= FRAME_MAX`` if ``k mod 2 = q`` and ``D1 >= MOTION_MIN`` otherwise.
+- Failing both, the region has no lock.
+
+The lowest phase that holds is taken.
+A 3:2 phase ``j`` means that field ``n - 1 - j`` repeated the first field of its frame.
+
+Block schedule
+--------------
+
+A block takes 40 cycles in eight slots of five cycles.
+Each slot has one window write cycle followed by the four read cycles of one candidate.
+A read cycle covers one line of each of the two compared rows, two lines for every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - cycles
+     - candidate (index)
+     - needs the previous block
+   * - 0
+     - 0 to 4
+     - zero (5)
+     - no
+   * - 1
+     - 5 to 9
+     - above (1)
+     - no
+   * - 2
+     - 10 to 14
+     - left (0)
+     - yes
+   * - 3
+     - 15 to 19
+     - update 0 (6)
+     - yes
+   * - 4
+     - 20 to 24
+     - update 1 (7)
+     - yes
+   * - 5
+     - 25 to 29
+     - above-right (2)
+     - no
+   * - 6
+     - 30 to 34
+     - temporal (3)
+     - no
+   * - 7
+     - 35 to 39
+     - temporal right (4)
+     - no
+
+The last read of a block is in cycle 39 and the first read of the next block's left candidate in its cycle 11, so the spatial recursion has 12 cycles, within the 16 allowed.
+The loop holds one register at each of these steps: SRAM read, read data, alignment, absolute differences, adder tree, accumulation, lane minimum and penalty (two stages), candidate compare, next left candidate (mode conversion and clamp), and window address.
+That is 11 cycles against the budget of 12.
+
+The zero slot reads all three stored fields at zero displacement.
+The cadence differences come from that slot, so the idle third field pair supplies the field at distance 1 when a woven block uses distances 2 and 3.
+Write cycles 0 to 4 of a block write the block packet's window beats.
+Write cycles 5 to 7 are idle.
+
+A row starts with the refill of 420 beats, one per cycle, after the previous row's last window read.
+A pass starts with the initialization of all 256 words of both vector memories, one word per cycle.
+Over a 1080i row of 240 blocks the refill adds about 1.9 cycles a block, for about 42 cycles a block sustained against the 45 allowed.
+
+Window and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - contents
+   * - ``u_window_bank_0`` to ``_5``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - bank ``2(d-1)`` holds the even word columns and bank ``2(d-1)+1`` the odd ones of the field at distance ``d``
+   * - ``u_vector_memory_0``, ``_1``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - field-pair and woven-frame memories, word ``c`` for block column ``c``
+   * - ``u_cadence_history``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - word ``32 * stream + region``, eight entries of two 16-bit differences
+
+A window bank address is ``8 * l + ((k mod 16) >> 1)`` for window line ``l`` and word column ``k``.
+The window is a circular buffer of 16 word columns.
+A block reads at most 13 columns and two more are being written.
+A vector memory word holds the winner entry in bits 15:0 and the temporal entry in bits 47:32, other bits 0.
+At the end of block ``c`` the memory of the block's mode gets the winner and the other memory an invalid winner, and both get the temporal vector of the block packet.
+At a pass header all 256 words get an invalid winner and the pass's first temporal row.
+A cadence history word holds entry ``k`` in bits ``32k+31:32k``, ``D1`` in the lower half.
+
+The kit's models of ``fakeram_256x128`` and ``fakeram_256x64`` OR each write into the old word, and ``fakeram7_64x256`` has none.
+The project's own plain models in ``macros/`` are the macro models for every simulation.
+All three macros have a typical timing view only, so their timing carries a 10% derate and every figure that rests on them is an estimate.
+
+Stall and clock gating
+----------------------
+
+The stall is computed each cycle from the fetch and vector handshakes, the staging buffer's fill and the output queue's fill, and is registered once.
+Copies of the stall register, one for each floorplan region, drive the enables of the clock gates at the roots of the stallable subtrees.
+A stall cycle therefore takes one clock edge from every stallable register and from all nine macros.
+A stalled macro keeps its read data, which its read-data register takes on the first edge after the stall.
+The pass-through, the stall logic, the stream interface registers and the ``cfg_clk`` domain are on free-running branches.
+The vector memories and the cadence history are also gated by their access enables.
+There is no multicycle or false path on the stall or broadcast nets.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``core_clk``
+     - 1.0 ns
+     - datapath, memories, pass-through
+   * - ``cfg_clk``
+     - 2.0 ns
+     - register port and register file
+
+``cfg_clk`` is divided from ``core_clk`` at the SoC top, and its rising edges follow every other rising edge of ``core_clk``.
+The two clocks are timed together and nothing between them is synchronized.
+The SoC's divider makes ``cfg_clk`` reach its pin 0 to 100 ps after ``core_clk`` at SS and 0 to 50 ps at FF, and the constraints model that window as source latency.
+Both trees are built to one insertion delay.
+
+Each reset is synchronized in its own domain on assertion and release, and every other register takes the synchronized reset synchronously, so every register but the synchronizers can be a scan flop.
+The handshake outputs are gated by the same synchronized reset, so the ports and the logic behind them enter and leave reset on one edge.
+The pass-through registers have no reset.
+Modes are ``func`` and ``shift``, where both clocks run at 10 ns with ``scan_enable`` high.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: fetch pins over the middle channel
+    +-----+--------------+--------------+--------------+-----+
+    | P1  | B0 |ch0| B1  | B2 |ch1| B3  | B4 |ch2| B5  | P2  |
+    +-----+--------------+--------------+--------------+-----+
+    |VM0|VM1|  sequencer, candidates, selector           | CH  |
+    |   |   |  SAD array under the three field pairs     |     |
+    |       |  vector output, register port              |     |
+    +-------+--------------------------------------------+-----+
+    south: vector and register pins, clocks, resets, scan
+
+The core is a rectangle of aspect 1.5:1 with the long side west to east, sized for 53% starting utilization from the first synthesis.
+The window banks stand flush with the north edge in three mirrored pairs, the even bank in MY and the odd one in R0, so that their pins face a channel of about 25 um.
+That channel holds its field's staging buffer, write drivers, read-data registers and aligner.
+The SAD array spans the band under the three pairs.
+The vector memories stand side by side at the south-west corner with their pins facing a channel between them, and the cadence history stands at the south-east corner with its pins toward the centre.
+The pass-through's first stage is placed along the west edge and its second along the east edge, and the crossing runs on M6 over the banks, which block only M1 to M4.
+The macros are clocked about 60 to 80 ps ahead of their interface registers, because their inputs need about 55 ps of hold and the read path has about 190 ps to spare.
+
+Power grid and layers
+---------------------
+
+Signals use M1 to M7.
+The grid has M1 and M2 rails, M5 and M6 straps over the core and the macros, M7 straps, and M8 and M9 straps for the SoC supply, with the supply pins on M9.
+Static drop is at most 2% per rail at the workload's power plus 1.5 mW for each window bank and 0.6 mW for each other macro, about 75 mW in all.
+
+Scan
+----
+
+Every flop but the reset synchronizers is a scan flop, stitched by location after placement into 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``.
+Clock gates take ``scan_enable`` on their test enable.
+
+Sizing parameter
+----------------
+
+``LANES`` is odd, from 5 to 13.
+The throughput does not depend on it.
+Up to 9 lanes a span never needs the shift, and at 11 and 13 the shift of up to 3 pixels applies as given under Matching.
+The value is set from the first synthesis to the one nearest 50,000 cells.
