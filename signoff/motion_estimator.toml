@@ -1,0 +1,46 @@
+include = "signoff/motion_estimator.limits.toml"
+design = "design.json"
+
+# cfg_clk is divided from core_clk outside the block with a fixed phase
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/motion_estimator/1_synth.v"
+odb = "build/motion_estimator/6_final.odb"
+gds = "build/motion_estimator/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros, kit views with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "the SoC resets are asynchronous; each passes a two-flop synchronizer in its own domain"
