@@ -177,6 +177,7 @@ module motion_estimator_tb;
   // register port agent
   typedef enum logic [1:0] {
     REQUEST_READ,
+    REQUEST_READ_WITH_WRITE,
     REQUEST_WRITE,
     REQUEST_CFG_RESET
   } request_kind_t;
@@ -447,7 +448,6 @@ module motion_estimator_tb;
   endtask
 
   // requests are served in order, the cfg reset among them
-  // a read followed by a write is presented on the same edge, which still returns the value from before the write
   initial begin : register_agent
     register_request_t first;
     register_request_t second;
@@ -457,7 +457,8 @@ module motion_estimator_tb;
       if (register_queue.size() != 0) begin
         register_busy = 1;
         first = register_queue.pop_front();
-        if (first.kind == REQUEST_READ && register_queue.size() != 0 && register_queue[0].kind == REQUEST_WRITE) begin
+        if (first.kind == REQUEST_READ_WITH_WRITE && register_queue.size() != 0
+            && register_queue[0].kind == REQUEST_WRITE) begin
           second = register_queue.pop_front();
           fork
             axi_write(second.address, second.data, second.strobes);
@@ -465,7 +466,7 @@ module motion_estimator_tb;
           join
         end else if (first.kind == REQUEST_WRITE)
           axi_write(first.address, first.data, first.strobes);
-        else if (first.kind == REQUEST_READ)
+        else if (first.kind == REQUEST_READ || first.kind == REQUEST_READ_WITH_WRITE)
           read_and_check(first.address, first.data, "read");
         else
           apply_cfg_reset(first.address, first.data);
@@ -488,8 +489,9 @@ module motion_estimator_tb;
     register_queue.push_back('{kind: REQUEST_WRITE, address: address, data: data, strobes: strobes});
   endtask
 
-  task automatic queue_read(logic [11:0] address, logic [31:0] expected);
-    register_queue.push_back('{kind: REQUEST_READ, address: address, data: expected, strobes: 4'h0});
+  task automatic queue_read(logic [11:0] address, logic [31:0] expected, bit with_write = 0);
+    register_queue.push_back('{kind: with_write ? REQUEST_READ_WITH_WRITE : REQUEST_READ, address: address,
+                               data: expected, strobes: 4'h0});
   endtask
 
   task automatic register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF);
@@ -581,14 +583,14 @@ module motion_estimator_tb;
       register_check(wide_registers[i], wide_resets[i]);
 
     // a read and a write on the same edge, same address and different addresses
-    queue_read(ADDRESS_PENALTY0, RESET_PENALTY0);
+    queue_read(ADDRESS_PENALTY0, RESET_PENALTY0, 1);
     queue_write(ADDRESS_PENALTY0, 32'h1122_3344);
     wait_register_port_idle();
     if (write_accept_edge != read_accept_edge)
       fail($sformatf("a write and a read presented together were taken on cfg_clk edges %0d and %0d",
                      write_accept_edge, read_accept_edge));
     register_check(ADDRESS_PENALTY0, 32'h1122_3344);
-    queue_read(ADDRESS_PENALTY0, 32'h1122_3344);
+    queue_read(ADDRESS_PENALTY0, 32'h1122_3344, 1);
     queue_write(ADDRESS_PENALTY1, 32'h5566_7788);
     wait_register_port_idle();
     if (write_accept_edge != read_accept_edge)
@@ -629,26 +631,49 @@ module motion_estimator_tb;
 
   // events and fetch stream
   // register events and cfg resets are queued, so that only a core reset holds the fetch stream
-  task automatic run_event(int index);
-    logic [7:0] kind;
-    int boundary;
-    logic [11:0] address;
-    logic [31:0] data;
-    kind = event_words[index][95:88];
-    boundary = int'(event_words[index][63:44]);
-    address = event_words[index][43:32];
-    data = event_words[index][31:0];
-    case (kind)
-      EVENT_WRITE: queue_write(address, data);
-      EVENT_READ: queue_read(address, data);
-      EVENT_CORE_RESET: begin
-        wait_register_port_idle();
-        wait_core_drive();
-        apply_core_reset(boundary);
+  // before the stream the events are served in file order
+  // in mid-stream the reads of a beat go first and the last of them shares its edge with the first write,
+  // so that every read of the beat returns the values from before its writes
+  task automatic run_events(int beat, int first_index, int end_index);
+    int reads [$];
+    int writes [$];
+    for (int index = first_index; index <= end_index; index++) begin
+      logic [7:0] kind;
+      logic [11:0] address;
+      logic [31:0] data;
+      kind = index < end_index ? event_words[index][95:88] : EVENT_END;
+      address = event_words[index][43:32];
+      data = event_words[index][31:0];
+      if (beat != 0 && (kind == EVENT_READ || kind == EVENT_WRITE)) begin
+        if (kind == EVENT_READ)
+          reads.push_back(index);
+        else
+          writes.push_back(index);
+        continue;
       end
-      EVENT_CFG_RESET: register_queue.push_back('{kind: REQUEST_CFG_RESET, address: address, data: data, strobes: 4'h0});
-      default: fail($sformatf("events.hex line %0d has unknown kind 0x%02h", index + 1, kind));
-    endcase
+
+      foreach (reads[i])
+        queue_read(event_words[reads[i]][43:32], event_words[reads[i]][31:0], i == reads.size() - 1
+                   && writes.size() != 0);
+      foreach (writes[i])
+        queue_write(event_words[writes[i]][43:32], event_words[writes[i]][31:0]);
+      reads.delete();
+      writes.delete();
+
+      case (kind)
+        EVENT_END: ;
+        EVENT_WRITE: queue_write(address, data);
+        EVENT_READ: queue_read(address, data);
+        EVENT_CORE_RESET: begin
+          wait_register_port_idle();
+          wait_core_drive();
+          apply_core_reset(int'(event_words[index][63:44]));
+        end
+        EVENT_CFG_RESET: register_queue.push_back('{kind: REQUEST_CFG_RESET, address: address, data: data,
+                                                    strobes: 4'h0});
+        default: fail($sformatf("events.hex line %0d has unknown kind 0x%02h", index + 1, kind));
+      endcase
+    end
   endtask
 
   task automatic drive_fetch_junk();
@@ -669,9 +694,12 @@ module motion_estimator_tb;
       if (!offered) begin
         fetch_tvalid = 1'b0;
         drive_fetch_junk();
-        while (event_index < event_count && int'(event_words[event_index][87:64]) == beat) begin
-          run_event(event_index);
-          event_index++;
+        if (event_index < event_count && int'(event_words[event_index][87:64]) == beat) begin
+          int first_index;
+          first_index = event_index;
+          while (event_index < event_count && int'(event_words[event_index][87:64]) == beat)
+            event_index++;
+          run_events(beat, first_index, event_index);
         end
         if (beat == 0 && !register_port_idle()) begin
           wait_register_port_idle();
