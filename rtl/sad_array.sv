@@ -1,0 +1,107 @@
+module sad_array #(
+  parameter int LANES = 9
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        current_load,
+  input  logic [255:0]                load_current,
+  input  logic [255:0]                load_partner,
+  input  logic                        read_valid,
+  input  logic                        read_first,
+  input  logic                        read_last,
+  input  logic [1:0]                  read_line,
+  input  logic                        read_woven,
+  input  logic                        read_swap,
+  input  logic                        read_half_odd,
+  input  logic                        read_other_far,
+  input  logic [(7+LANES)*8-1:0]      span_near,
+  input  logic [(7+LANES)*8-1:0]      span_middle,
+  input  logic [(7+LANES)*8-1:0]      span_far,
+  output logic [LANES-1:0][13:0]      sad,
+  output logic                        sad_done,
+  output logic [63:0]                 current_line
+);
+
+  logic [255:0] block_current;
+  logic [255:0] block_partner;
+  logic [63:0]  row_a;
+  logic [63:0]  row_b;
+  logic         stage_first;
+  logic         stage_woven;
+  logic         stage_half_odd;
+  logic         stage_other_far;
+  logic [3:0]   done_delay;
+  logic [(7+LANES)*8-1:0] span_other;
+
+  // current block and its partner, held for the whole block
+  always_ff @(posedge clk) begin
+    if (current_load) begin
+      block_current <= load_current;
+      block_partner <= load_partner;
+    end
+  end
+
+  // broadcast rows, registered with the aligned spans
+  always_ff @(posedge clk) begin
+    if (read_swap) begin
+      row_a <= block_partner[64*read_line +: 64];
+    end else begin
+      row_a <= block_current[64*read_line +: 64];
+    end
+    if (read_woven && !read_swap) begin
+      row_b <= block_partner[64*read_line +: 64];
+    end else begin
+      row_b <= block_current[64*read_line +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_first <= 1'b0;
+      stage_woven <= 1'b0;
+      stage_half_odd <= 1'b0;
+      stage_other_far <= 1'b0;
+      done_delay <= '0;
+    end else begin
+      stage_first <= read_valid & read_first;
+      stage_woven <= read_woven;
+      stage_half_odd <= read_half_odd;
+      stage_other_far <= read_other_far;
+      done_delay <= {done_delay[2:0], read_valid & read_last};
+    end
+  end
+
+  assign current_line = row_a;
+  assign sad_done = done_delay[3];
+  assign span_other = stage_other_far ? span_far : span_near;
+
+  // lanes; in field-pair mode the near field is matched at half the displacement,
+  // so two neighbouring lanes share a start pixel
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int HALF_EVEN = lane / 2;
+    localparam int HALF_ODD = (lane + 1) / 2;
+
+    logic [63:0] reference_b;
+
+    always_comb begin
+      if (stage_woven) begin
+        reference_b = span_other[8*lane +: 64];
+      end else if (stage_half_odd) begin
+        reference_b = span_other[8*HALF_ODD +: 64];
+      end else begin
+        reference_b = span_other[8*HALF_EVEN +: 64];
+      end
+    end
+
+    sad_lane u_lane (
+      .clk         (clk),
+      .current_a   (row_a),
+      .reference_a (span_middle[8*lane +: 64]),
+      .current_b   (row_b),
+      .reference_b (reference_b),
+      .first       (stage_first),
+      .sad         (sad[lane])
+    );
+  end
+
+endmodule
