@@ -35,6 +35,13 @@ class Case:
         self.event(READ, address, value)
         return value
 
+    def write_and_read(self, address, data, read_address):
+        """A write and a read on the same edge, where the read returns the value before the write."""
+        value = self.registers.read(read_address, self.core)
+        self.write(address, data)
+        self.event(READ, read_address, value)
+        return value
+
     def core_reset(self):
         self.event(CORE_RESET, expect_index=len(self.expected))
         self.core.reset()

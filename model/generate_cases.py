@@ -11,8 +11,8 @@ if __package__ in (None, ""):
 
 from .case import Case
 from .fetch import FetchEngine
-from .registers import (CONTROL, PICTURE0, PICTURE1, PENALTY0, PENALTY1,
-                        REPEAT_MAX, MOTION_MIN, FRAME_MAX)
+from .registers import (ID, CONTROL, STATUS, VECTOR_COUNT, PICTURE0, PICTURE1, PENALTY0,
+                        PENALTY1, REPEAT_MAX, MOTION_MIN, FRAME_MAX)
 from .vectors import FIELD_PAIR, WOVEN, NO_LOCK, LOCK_22, LOCK_32, pack_vector
 from .video import Cut, Film, Moving, Scene, Stripes, texture
 
@@ -87,8 +87,10 @@ def summary(case, extra=""):
     modes = Counter(MODES[r.mode] for r in results)
     locks = Counter(LOCKS[r.lock] for r in results)
     size = sum(path.stat().st_size for path in (CASES / case.name).iterdir())
+    rows = sum(1 for tdata, tuser, tlast in case.beats if tuser and tdata & 0xF == 2)
+    cycles = 289 * len(case.passes) + 421 * rows + 40 * len(case.expected)
     print(f"{case.name:16s} beats {len(case.beats):6d}  vectors {len(case.expected):5d}  "
-          f"passes {len(case.passes):2d}  events {len(case.events):3d}  "
+          f"passes {len(case.passes):2d}  events {len(case.events):3d}  cycles {cycles:6d}  "
           f"modes {dict(modes)}  locks {dict(locks)}  {size / 1e6:.2f} MB {extra}")
 
 
@@ -122,36 +124,8 @@ def workload():
     return case, f"true motion in {found} blocks"
 
 
-def backpressure():
-    case = Case("backpressure")
-    patterns = [texture(40 + seed) for seed in range(8)]
-    contents = [Film(patterns[0], 7, 2, 3, 0), Film(patterns[1], -9, 1, 2, 0),
-                Moving(patterns[2], 5, 1), Film(patterns[3], 11, -2, 3, 2),
-                Film(patterns[4], -6, 2, 2, 1), Moving(patterns[5], -13, -1),
-                Film(patterns[6], 4, 3, 3, 4), Film(patterns[7], 10, 0, 2, 0)]
-    small, large = (16, 1), (16, 4)
-    scenes = {size: region_scene(*size, 2, contents) for size in (small, large)}
-    case.write(PICTURE0, picture(*small, 2, 1))
-    case.write(REPEAT_MAX, 1)
-    case.write(MOTION_MIN, 6)
-    case.write(FRAME_MAX, 4)
-    stream = Stream(case, 0, scenes, seed=2)
-    for n in range(7):
-        stream.run(n, 0, 1, small)
-    stream.run(7, 0, 1, small, at_row={0: lambda: case.write(PICTURE0, picture(*large, 2, 1))})
-    forward = stream.run(8, 0, 1, large)
-    backward = stream.run(8, 1, 0, large)
-    modes = {r.mode for r in forward + backward}
-    require(modes == {FIELD_PAIR, WOVEN}, "backpressure needs both modes")
-    require(all(r.lock == NO_LOCK for r in case.results[:16 * 8]), "no lock before eight fields")
-    locked = {r.region: r.lock for r in forward if r.row == 0}
-    require(locked == {0: LOCK_32, 1: LOCK_22, 2: NO_LOCK, 3: LOCK_32, 4: LOCK_22,
-                       5: NO_LOCK, 6: LOCK_32, 7: LOCK_22}, f"locks {locked}")
-    return case, ""
-
-
 def range_traffic(case):
-    width, height = 16, 4
+    width, height = 16, 3
     rng = np.random.default_rng(303)
     for seed, (dx, dy) in ((70, (48, 8)), (71, (48, -8))):
         content = Moving(texture(seed, radius=2), dx, dy)
@@ -170,7 +144,7 @@ def range_traffic(case):
 
 def range_case(name="range", lanes=9):
     case = Case(name, lanes)
-    case.write(PICTURE0, picture(16, 4, 2, 1))
+    case.write(PICTURE0, picture(16, 3, 2, 1))
     range_traffic(case)
     winners = {(r.vx, r.vy) for r in case.results}
     for corner in ((-96, -8), (96, 8), (-96, 8), (96, -8)):
@@ -184,22 +158,309 @@ def range_case(name="range", lanes=9):
     return case, f"shifts {sorted(shifts)}"
 
 
+def film_mix(seed):
+    patterns = [texture(seed + k) for k in range(8)]
+    return [Film(patterns[0], 7, 2, 3, 0), Film(patterns[1], -9, 1, 2, 0),
+            Moving(patterns[2], 5, 1), Film(patterns[3], 11, -2, 3, 2),
+            Film(patterns[4], -6, 2, 2, 1), Moving(patterns[5], -13, -1),
+            Film(patterns[6], 4, 3, 3, 4), Film(patterns[7], 10, 0, 2, 0)]
+
+
+MIX_LOCKS = {0: LOCK_32, 1: LOCK_22, 2: NO_LOCK, 3: LOCK_32,
+             4: LOCK_22, 5: NO_LOCK, 6: LOCK_32, 7: LOCK_22}
+
+
+def film_thresholds(case, repeat_max=1, motion_min=6, frame_max=4):
+    case.write(REPEAT_MAX, repeat_max)
+    case.write(MOTION_MIN, motion_min)
+    case.write(FRAME_MAX, frame_max)
+
+
+def row_locks(results):
+    return {r.region: r.lock for r in results if r.row == 0}
+
+
+def backpressure():
+    case = Case("backpressure")
+    small, large = (16, 1), (16, 4)
+    contents = film_mix(40)
+    scenes = {size: region_scene(*size, 2, contents) for size in (small, large)}
+    case.write(PICTURE0, picture(*small, 2, 1))
+    film_thresholds(case)
+    stream = Stream(case, 0, scenes, seed=2)
+    for n in range(7):
+        stream.run(n, 0, 1, small)
+    stream.run(7, 0, 1, small, at_row={0: lambda: case.write(PICTURE0, picture(*large, 2, 1))})
+    forward = stream.run(8, 0, 1, large)
+    backward = stream.run(8, 1, 0, large)
+    require({r.mode for r in forward + backward} == {FIELD_PAIR, WOVEN},
+            "backpressure needs both modes")
+    require(all(r.lock == NO_LOCK for r in case.results[:16 * 8]), "no lock before eight fields")
+    require(row_locks(forward) == MIX_LOCKS, f"locks {row_locks(forward)}")
+    return case, ""
+
+
+def core_reset():
+    case = Case("core_reset")
+    size = (16, 1)
+    scenes = {size: region_scene(*size, 2, film_mix(140))}
+    case.write(PICTURE0, picture(*size, 2, 1))
+    film_thresholds(case)
+    stream = Stream(case, 0, scenes, seed=3)
+    for n in range(8):
+        stream.run(n, 0, 1, size)
+    reads = []
+    locked = stream.run(8, 0, 1, size, at_row={0: lambda: reads.extend(
+        [case.read(STATUS), case.read(VECTOR_COUNT)])})
+    stream.run(9, 0, 1, size, blocks=10)
+    case.core_reset()
+    after = stream.run(10, 0, 1, size, at_row={0: lambda: reads.extend(
+        [case.read(STATUS), case.read(VECTOR_COUNT)])})
+    require(row_locks(locked) == MIX_LOCKS, "core_reset needs locks before the reset")
+    require(all(r.lock == NO_LOCK and r.mode == FIELD_PAIR for r in after),
+            "locks must be gone after the core reset")
+    require(reads == [0x81, 16 * 8, 0x01, 0], f"status reads {reads}")
+    require(case.core.cadence.fields[0] == 1, "one field counted after the reset")
+    reset = [event for event in case.events if event[0] == 3][0]
+    return case, f"reset at beat {reset[1]}, expect index {reset[2]}"
+
+
+def cfg_reset_traffic(reset):
+    case = Case("cfg_reset")
+    small, full = (16, 2), (240, 135)
+    patterns = [texture(200 + k) for k in range(3)]
+    contents = [Moving(patterns[0], 3, 1), Moving(patterns[1], -6, 0), Moving(patterns[2], 9, -2)]
+    scenes = {size: region_scene(*size, 6, contents) for size in (small, full)}
+    case.write(PICTURE0, picture(*small, 2, 1))
+    case.write(PENALTY0, 0x00102030)
+    case.write(PENALTY1, 0x00000000)
+    stream = Stream(case, 0, scenes, seed=4)
+
+    def middle():
+        if reset:
+            case.cfg_reset(PENALTY0)
+        else:
+            case.write(PICTURE0, 0x221E87F0)
+
+    first = stream.run(0, 0, 1, small, at_row={1: middle})
+    second = stream.run(1, 0, 1, full, blocks=40)
+    return case, first, second
+
+
+def cfg_reset():
+    case, first, second = cfg_reset_traffic(True)
+    _, _, unchanged = cfg_reset_traffic(False)
+    require(len(first) == 32 and len(second) == 40, "cfg_reset pass sizes")
+    require(case.events[-1][0] == 4 and case.events[-1][4] == 0x08000000, "cfg reset event")
+    changed = sum(a.word != b.word for a, b in zip(second, unchanged))
+    require(changed > 0, "the reset penalties must change the next pass")
+    return case, f"{changed} of 40 vectors differ from the old penalties"
+
+
+def registers_traffic(change):
+    case = Case("registers")
+    addresses = [ID, CONTROL, STATUS, VECTOR_COUNT, PICTURE0, PICTURE1, PENALTY0,
+                 PENALTY1, REPEAT_MAX, MOTION_MIN, FRAME_MAX, 0x02C, 0x100, 0xFFC]
+    reset_values = [case.read(address) for address in addresses]
+    require(reset_values == [0x4D450100, 0, 0, 0, 0x221E87F0, 0x221E87F0, 0x08000000,
+                             0x10100408, 0x20, 0x100, 0x40, 0, 0, 0], "reset values")
+    for address in addresses:
+        case.write(address, 0xFFFFFFFF)
+    ones = [case.read(address) for address in addresses]
+    require(ones == [0x4D450100, 3, 0, 0, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF,
+                     0xFFFFFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0, 0, 0], "writable bits")
+    size = (16, 2)
+    settings = {CONTROL: 0, PICTURE0: picture(*size, 4, 1), PICTURE1: 0x221E87F0,
+                PENALTY0: 0x0A000000, PENALTY1: 0x14140504, REPEAT_MAX: 0x1234,
+                MOTION_MIN: 0x5678, FRAME_MAX: 0x9ABC}
+    for address, value in settings.items():
+        case.write(address, value)
+    for address in settings:
+        case.read(address)
+
+    patterns = [texture(300 + k) for k in range(4)]
+    contents = [Moving(patterns[0], 2, 1), Moving(patterns[1], -5, 0),
+                Moving(patterns[2], 1, -1), Moving(patterns[3], 7, 2)]
+    scenes = {size: region_scene(*size, 4, contents)}
+    stream = Stream(case, 0, scenes, seed=5)
+    reads = []
+
+    def middle_of_first():
+        reads.extend([case.read(STATUS), case.read(VECTOR_COUNT)])
+        reads.append(case.write_and_read(PENALTY1, 0x00000000 if change else 0x14140504,
+                                         PENALTY1))
+
+    def later_in_first():
+        reads.append(case.read(PENALTY1))
+        case.write(PENALTY0, 0x00000020 if change else 0x0A000000)
+
+    def middle_of_second():
+        reads.extend([case.read(STATUS), case.read(VECTOR_COUNT), case.read(PENALTY0)])
+
+    first = stream.run(0, 0, 1, size, at_row={1: middle_of_first},
+                       at_block={(8, 1): later_in_first})
+    second = stream.run(1, 0, 1, size, at_row={1: middle_of_second})
+    return case, first, second, reads
+
+
+def registers():
+    case, first, second, reads = registers_traffic(True)
+    _, unchanged_first, unchanged_second, _ = registers_traffic(False)
+    require(reads == [0x001, 16, 0x14140504, 0x00000000, 0x011, 48, 0x00000020],
+            f"register reads {reads}")
+    require([r.word for r in first] == [r.word for r in unchanged_first],
+            "a write in mid-pass must not change the running pass")
+    changed = sum(a.word != b.word for a, b in zip(second, unchanged_second))
+    require(changed > 0, "the new penalties must show in the next pass")
+    return case, f"{changed} of {len(second)} vectors of the next pass changed by the writes"
+
+
+def film32():
+    case = Case("film32")
+    small, large = (16, 1), (16, 2)
+    patterns = [texture(400 + k, radius=2) for k in range(8)]
+    motions = [(0, 2), (1, -3), (-1, 3), (0, -2), (0, 4), (1, 2), (5, 1), (0, -3)]
+    contents = [Film(patterns[k], *motions[k], 3, k) for k in range(5)]
+    contents += [Film(patterns[5], *motions[5], 2, 0), Moving(patterns[6], *motions[6]),
+                 Film(patterns[7], *motions[7], 3, 0)]
+    scenes = {size: region_scene(*size, 2, contents) for size in (small, large)}
+    case.write(PICTURE0, picture(*small, 2, 2))
+    film_thresholds(case, repeat_max=1, motion_min=5, frame_max=4)
+    stream = Stream(case, 0, scenes, seed=6)
+    for n in range(7):
+        stream.run(n, 0, 1, small)
+    stream.run(7, 0, 1, small, at_row={0: lambda: case.write(PICTURE0, picture(*large, 2, 2))})
+    def temporal(direction):
+        def vector(column, row):
+            content = contents[min(7, column // 2)]
+            if (column + row) % 2 or not isinstance(content, Film):
+                return stream.temporal_from_previous(column, row)
+            return pack_vector(*content.frame_vector(direction), WOVEN)
+        return vector
+
+    forward = stream.run(8, 0, 1, large, temporal(0))
+    backward = stream.run(8, 1, 0, large, temporal(1),
+                          at_row={1: lambda: case.write(CONTROL, 1)})
+    override = stream.run(9, 0, 1, large)
+
+    require(all(r.lock == NO_LOCK for r in case.results[:16 * 8]), "no lock before eight fields")
+    locks = {r.region: (r.lock, r.phase) for r in forward}
+    require(sorted(phase for region, (lock, phase) in locks.items()
+                   if lock == LOCK_32 and region < 5) == [0, 1, 2, 3, 4],
+            f"every 3:2 phase must appear, locks {locks}")
+    require(locks[5][0] == LOCK_22 and locks[6][0] == NO_LOCK and locks[7][0] == LOCK_32,
+            f"locks {locks}")
+    for results, name in ((forward, "forward"), (backward, "backward")):
+        woven = {(r.partner, r.reference) for r in results if r.mode == WOVEN}
+        require(len(woven) == 2, f"{name} woven matchings {woven}")
+        require(any(r.lock == LOCK_32 and r.mode == FIELD_PAIR for r in results),
+                f"{name} needs a 3:2 block matched as a field pair")
+    require(all(r.mode == FIELD_PAIR for r in override)
+            and any(r.lock == LOCK_32 for r in override), "CONTROL override")
+    woven = [r for r in forward + backward if r.mode == WOVEN]
+    truth = sum((r.vx, r.vy) == contents[r.region].frame_vector(r.direction) for r in woven)
+    require(truth > len(woven) // 2, f"only {truth} of {len(woven)} woven winners at the film motion")
+    return case, f"{truth} of {len(woven)} woven winners at the film motion"
+
+
+def film22():
+    case = Case("film22")
+    size = (16, 1)
+    patterns = [texture(500 + k) for k in range(8)]
+    video = [Moving(patterns[4], 9, 1), Moving(patterns[5], -11, 2)]
+    contents = [Cut(Film(patterns[0], 8, 2, 2, 0), video[0], 9),
+                Cut(Film(patterns[1], -10, 1, 2, 1), video[1], 9),
+                Film(patterns[2], 9, -2, 2, 0),
+                Moving(patterns[3], 12, 1)]
+    scene = region_scene(*size, 4, contents)
+    stripes = scene.add(Stripes(501, (100, 140)), (9, 10))
+    case.write(PICTURE0, picture(*size, 4, 1))
+    film_thresholds(case, repeat_max=1, motion_min=16, frame_max=11)
+    stream = Stream(case, 0, {size: scene}, seed=7)
+    passes = {}
+    for n in range(12):
+        passes[n] = stream.run(n, 0, 1, size)
+        if n == 8:
+            passes["backward"] = stream.run(8, 1, 0, size)
+    locks = {n: {r.region: r.lock for r in results} for n, results in passes.items()}
+    require(all(lock == NO_LOCK for n in range(8) for lock in locks[n].values()),
+            "no lock before eight fields")
+    require(locks[8] == {0: LOCK_22, 1: LOCK_22, 2: LOCK_22, 3: NO_LOCK}, f"locks {locks[8]}")
+    require(locks[11][0] == NO_LOCK and locks[11][1] == NO_LOCK and locks[11][2] == LOCK_22,
+            f"lock must be lost after the cut, locks {locks[11]}")
+    striped = [r for results in passes.values() for r in results if r.column == 9]
+    for r in striped:
+        if r.mode == WOVEN:
+            require((r.vx, r.vy) == (0, 0) and r.zero_sad == 0, "striped block must stay")
+        else:
+            require(r.zero_sad > 0, "striped block as a field pair has a zero-vector difference")
+    require({r.mode for r in striped} == {FIELD_PAIR, WOVEN}, "striped block in both modes")
+    lost = min(n for n in range(9, 12) if locks[n][0] == NO_LOCK)
+    return case, f"lock lost at field {lost}"
+
+
+def streams():
+    case = Case("streams")
+    main, inset = (16, 1), (20, 2)
+    scenes0 = {main: region_scene(*main, 2, film_mix(600))}
+    patterns = [texture(610 + k) for k in range(3)]
+    scenes1 = {inset: region_scene(*inset, 3, [Moving(patterns[0], -4, 1),
+                                               Film(patterns[1], 6, 2, 2, 0),
+                                               Moving(patterns[2], 8, -1)])}
+    case.write(PICTURE0, picture(*main, 2, 1))
+    case.write(PICTURE1, picture(*inset, 3, 1))
+    film_thresholds(case)
+    stream0 = Stream(case, 0, scenes0, seed=8)
+    stream1 = Stream(case, 1, scenes1, seed=9)
+    for n in range(8):
+        stream0.run(n, 0, 1, main)
+    reads = []
+    forward = stream0.run(8, 0, 1, main)
+    inset_pass = stream1.run(30, 0, 1, inset, at_row={1: lambda: reads.append(case.read(STATUS))})
+    backward = stream0.run(8, 1, 0, main, at_row={0: lambda: reads.append(case.read(STATUS))})
+    require(row_locks(forward) == MIX_LOCKS and row_locks(backward) == MIX_LOCKS,
+            "stream 0 keeps its locks across the other stream")
+    require(all(r.lock == NO_LOCK and r.mode == FIELD_PAIR and r.stream == 1
+                for r in inset_pass), "stream 1 has no lock")
+    require(any(r.mode == WOVEN for r in forward), "stream 0 needs woven blocks")
+    require(reads == [0x081, 0x181], f"status reads {reads}")
+    return case, ""
+
+
+MAKERS = {
+    "workload": workload,
+    "backpressure": backpressure,
+    "core_reset": core_reset,
+    "cfg_reset": cfg_reset,
+    "registers": registers,
+    "film32": film32,
+    "film22": film22,
+    "streams": streams,
+    "range": range_case,
+    "lanes5_range": lambda: range_case("lanes5_range", 5),
+    "lanes9_range": lambda: range_case("lanes9_range", 9),
+    "lanes13_range": lambda: range_case("lanes13_range", 13),
+}
+
+
 def build(selection):
-    makers = {
-        "workload": workload,
-        "backpressure": backpressure,
-        "range": range_case,
-        "lanes5_range": lambda: range_case("lanes5_range", 5),
-        "lanes9_range": lambda: range_case("lanes9_range", 9),
-        "lanes13_range": lambda: range_case("lanes13_range", 13),
-    }
-    for name, maker in makers.items():
+    unknown = set(selection) - set(MAKERS)
+    if unknown:
+        raise CaseError(f"unknown cases {sorted(unknown)}")
+    for name, maker in MAKERS.items():
         if selection and name not in selection:
             continue
         case, extra = maker()
         shutil.rmtree(CASES / name, ignore_errors=True)
         case.write_files(CASES / name)
         summary(case, extra)
+
+    # the lanes cases must carry exactly the traffic of range
+    for name in ("lanes5_range", "lanes9_range", "lanes13_range"):
+        for file in ("fetch.hex", "events.hex"):
+            if (CASES / name / file).exists() and (CASES / "range" / file).exists():
+                require((CASES / name / file).read_bytes() == (CASES / "range" / file).read_bytes(),
+                        f"{name}/{file} differs from range")
 
 
 if __name__ == "__main__":
