@@ -31,6 +31,9 @@ class Case:
         self.registers.write(address, data)
 
     def read(self, address):
+        beat = len(self.beats)
+        if beat and any(event[0] == WRITE and event[1] == beat for event in self.events):
+            raise ValueError("a read after a write of the same beat would see the old value")
         value = self.registers.read(address, self.core)
         self.event(READ, address, value)
         return value

@@ -82,11 +82,11 @@ def region_scene(width, height, region_width, contents):
     return scene
 
 
-def summary(case, extra=""):
+def summary(case, folder, extra=""):
     results = case.results
     modes = Counter(MODES[r.mode] for r in results)
     locks = Counter(LOCKS[r.lock] for r in results)
-    size = sum(path.stat().st_size for path in (CASES / case.name).iterdir())
+    size = sum(path.stat().st_size for path in (folder / case.name).iterdir())
     rows = sum(1 for tdata, tuser, tlast in case.beats if tuser and tdata & 0xF == 2)
     cycles = 289 * len(case.passes) + 421 * rows + 40 * len(case.expected)
     print(f"{case.name:16s} beats {len(case.beats):6d}  vectors {len(case.expected):5d}  "
@@ -369,13 +369,13 @@ def film22():
     patterns = [texture(500 + k) for k in range(8)]
     video = [Moving(patterns[4], 9, 1), Moving(patterns[5], -11, 2)]
     contents = [Cut(Film(patterns[0], 8, 2, 2, 0), video[0], 9),
-                Cut(Film(patterns[1], -10, 1, 2, 1), video[1], 9),
+                Cut(Film(patterns[1], -10, 2, 2, 1), video[1], 9),
                 Film(patterns[2], 9, -2, 2, 0),
                 Moving(patterns[3], 12, 1)]
     scene = region_scene(*size, 4, contents)
     stripes = scene.add(Stripes(501, (100, 140)), (9, 10))
     case.write(PICTURE0, picture(*size, 4, 1))
-    film_thresholds(case, repeat_max=1, motion_min=16, frame_max=11)
+    film_thresholds(case, repeat_max=1, motion_min=20, frame_max=16)
     stream = Stream(case, 0, {size: scene}, seed=7)
     passes = {}
     for n in range(12):
@@ -443,7 +443,7 @@ MAKERS = {
 }
 
 
-def build(selection):
+def build(selection, folder=CASES):
     unknown = set(selection) - set(MAKERS)
     if unknown:
         raise CaseError(f"unknown cases {sorted(unknown)}")
@@ -451,15 +451,15 @@ def build(selection):
         if selection and name not in selection:
             continue
         case, extra = maker()
-        shutil.rmtree(CASES / name, ignore_errors=True)
-        case.write_files(CASES / name)
-        summary(case, extra)
+        shutil.rmtree(folder / name, ignore_errors=True)
+        case.write_files(folder / name)
+        summary(case, folder, extra)
 
     # the lanes cases must carry exactly the traffic of range
     for name in ("lanes5_range", "lanes9_range", "lanes13_range"):
         for file in ("fetch.hex", "events.hex"):
-            if (CASES / name / file).exists() and (CASES / "range" / file).exists():
-                require((CASES / name / file).read_bytes() == (CASES / "range" / file).read_bytes(),
+            if (folder / name / file).exists() and (folder / "range" / file).exists():
+                require((folder / name / file).read_bytes() == (folder / "range" / file).read_bytes(),
                         f"{name}/{file} differs from range")
 
 

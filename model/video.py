@@ -54,11 +54,13 @@ class Film(Moving):
 
 
 class Stripes:
-    """Static horizontal stripes, one random level of two per frame line."""
+    """Static horizontal stripes, the two lines of each frame line pair at opposite levels."""
 
     def __init__(self, seed, levels=(50, 200), period=64):
         rng = np.random.default_rng(seed)
-        self.levels = np.array(levels, np.uint8)[rng.integers(0, 2, period)]
+        first = rng.integers(0, 2, period // 2)
+        choice = np.stack([first, 1 - first], axis=1).ravel()
+        self.levels = np.array(levels, np.uint8)[choice]
 
     def render(self, n, lines, pixels):
         frame_lines = (2 * lines + (n & 1)) % len(self.levels)
