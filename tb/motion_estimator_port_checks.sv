@@ -72,9 +72,12 @@ module motion_estimator_port_checks (
 
   // core_clk domain
   // the synchronizer is modelled edge by edge, and the first two edges are skipped because its start value is unknown
+  // a transfer may complete only on the first edge after the pin falls, and the handshake outputs are low
+  // from the edge after the one on which the domain enters reset
   logic core_sync_first;
   logic core_sync_second;
   logic core_in_reset;
+  logic core_transfers_blocked;
 
   logic [255:0] previous_fetch_tdata;
   logic previous_fetch_tvalid;
@@ -183,8 +186,15 @@ module motion_estimator_port_checks (
   always @(posedge core_clk) begin
     core_edges++;
     core_in_reset = core_edges > 2 && !core_sync_second;
+    core_transfers_blocked = core_edges > 2 && (!core_sync_first || !core_sync_second);
 
     // no transfer while the core domain is in reset
+    if (core_transfers_blocked) begin
+      fetch_transfer_in_reset : assert (!(fetch_tvalid && fetch_tready))
+      else report("core_clk", core_edges, "fetch beat taken after the first edge of a core reset");
+      vector_transfer_in_reset : assert (!(vector_tvalid && vector_tready))
+      else report("core_clk", core_edges, "vector taken after the first edge of a core reset");
+    end
     if (core_in_reset) begin
       fetch_ready_in_reset : assert (!fetch_tready)
       else report("core_clk", core_edges, "fetch_tready high while the core domain is in reset");
@@ -237,6 +247,7 @@ module motion_estimator_port_checks (
   logic cfg_sync_first;
   logic cfg_sync_second;
   logic cfg_in_reset;
+  logic cfg_transfers_blocked;
 
   logic [11:0] previous_awaddr;
   logic previous_awvalid;
@@ -261,7 +272,14 @@ module motion_estimator_port_checks (
   always @(posedge cfg_clk) begin
     cfg_edges++;
     cfg_in_reset = cfg_edges > 2 && !cfg_sync_second;
+    cfg_transfers_blocked = cfg_edges > 2 && (!cfg_sync_first || !cfg_sync_second);
 
+    if (cfg_transfers_blocked) begin
+      register_transfer_in_reset : assert (!(axil_awvalid && axil_awready) && !(axil_wvalid && axil_wready)
+                                           && !(axil_bvalid && axil_bready) && !(axil_arvalid && axil_arready)
+                                           && !(axil_rvalid && axil_rready))
+      else report("cfg_clk", cfg_edges, "register port transfer after the first edge of a cfg reset");
+    end
     if (cfg_in_reset) begin
       register_port_in_reset : assert (!axil_awready && !axil_wready && !axil_bvalid && !axil_arready && !axil_rvalid)
       else report("cfg_clk", cfg_edges, $sformatf("register port handshake high in reset (awready %0d wready %0d bvalid %0d arready %0d rvalid %0d)",

@@ -448,10 +448,9 @@ module motion_estimator_tb;
   endtask
 
   // requests are served in order, the cfg reset among them
-  initial begin : register_agent
+  task automatic serve_register_requests();
     register_request_t first;
     register_request_t second;
-    wait (core_edge_count > 0);
     forever begin
       wait_cfg_drive();
       if (register_queue.size() != 0) begin
@@ -473,7 +472,7 @@ module motion_estimator_tb;
         register_busy = 0;
       end
     end
-  end
+  endtask
 
   function automatic bit register_port_idle();
     return register_queue.size() == 0 && !register_busy;
@@ -729,19 +728,18 @@ module motion_estimator_tb;
     fetch_tvalid = 1'b0;
   endtask
 
-  // pass-through and vector ready, every cycle from time zero
-  initial begin : free_running_inputs
-    wait (core_edge_count > 0);
+  // pass-through and vector ready, every cycle from the first edge
+  task automatic drive_free_running_inputs();
     forever begin
+      @(posedge core_clk);
       #(core_drive_ns);
       for (int i = 0; i < 16; i++)
         pass_in_data[32*i +: 32] = $urandom;
       pass_in_valid = 1'($urandom);
       pass_in_tag = 4'($urandom);
       vector_tready = random_traffic ? ($urandom_range(99) < VECTOR_READY_PERCENT) : 1'b1;
-      @(posedge core_clk);
     end
-  end
+  endtask
 
   // vector scoreboard
   task automatic receive_vector();
@@ -790,13 +788,16 @@ module motion_estimator_tb;
   end
 
   // failure and end of run
-  initial begin : failure_handler
+  // the other processes are started by main once it has set every variable, because a gate-level run
+  // starts the bench's variables at random values
+  task automatic handle_failure();
+    @(posedge core_clk);
     wait (failure_count != 0 || check_failed);
     #(2.0 * period_ns);
     run_finished = 1;
     $display("BENCH FAIL");
     $finish;
-  end
+  endtask
 
   task automatic finish_pass();
     wait_core_drive();
@@ -879,6 +880,11 @@ module motion_estimator_tb;
     $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
 
     start_clocks();
+    fork
+      handle_failure();
+      drive_free_running_inputs();
+      serve_register_requests();
+    join_none
     load_case(loaded);
     if (!loaded) begin
       #(period_ns);
