@@ -11,7 +11,6 @@ END = 0xFF
 
 
 class Case:
-    """Fetch beats, register events and the expected vector words of one testbench case."""
 
     def __init__(self, name, lanes=9):
         self.name = name
@@ -39,7 +38,7 @@ class Case:
         return value
 
     def write_and_read(self, address, data, read_address):
-        """A write and a read on the same edge, where the read returns the value before the write."""
+        # a read on the edge of the write returns the old value
         value = self.registers.read(read_address, self.core)
         self.write(address, data)
         self.event(READ, read_address, value)
@@ -54,7 +53,7 @@ class Case:
         self.event(CFG_RESET, address, self.registers.read(address, self.core))
 
     def send(self, packet, hooks=None):
-        """Offers the beats of one packet, calling hooks[k] before its beat k."""
+        # hooks[k] runs before beat k of the packet
         for position, (tdata, tuser, tlast) in enumerate(packet):
             if hooks and position in hooks:
                 hooks[position]()

@@ -195,6 +195,8 @@ class Core:
                 low = target % 2 == 0
                 self.write_word(distance + 1, line, target, pixels[:16] if low else pixels[16:])
 
+    # a read outside the 13 word columns of the block, or of a word not yet written in this
+    # row, raises instead of returning stale pixels
     def read(self, distance, lines, start, count):
         first, last = start >> 4, (start + count - 1) >> 4
         middle = self.column >> 1

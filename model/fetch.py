@@ -15,8 +15,8 @@ def patch(field, top, left, lines, pixels):
     return field[np.ix_(rows, columns)]
 
 
+# fields maps a field index to its uint8 lines of one stream
 class FetchEngine:
-    """Builds fetch packets from whole fields of one stream, field index -> uint8 array."""
 
     def __init__(self, fields, seed=0, filler=True):
         self.fields = fields
@@ -36,7 +36,7 @@ class FetchEngine:
 
     def pass_packets(self, n, stream, direction, statistics, width, height,
                      temporal, blocks=None):
-        """Yields the packets of a pass, stopping after `blocks` block packets if given."""
+        # a pass can be cut after a number of block packets
         parity = n & 1
         header = PASS | stream << 4 | direction << 5 | statistics << 6 | parity << 7
         packet = [(header | self.ignored(248) << 8, 1, 0)]

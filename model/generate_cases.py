@@ -38,8 +38,8 @@ def random_vector(rng):
     return int(rng.integers(0, 1 << 16))
 
 
+# temporal vectors default to the winners of the previous pass of the stream
 class Stream:
-    """One stream of a case, with the previous pass's winners as its temporal vectors."""
 
     def __init__(self, case, number, scenes, seed):
         self.case = case
@@ -185,6 +185,7 @@ def backpressure():
     small, large = (16, 1), (16, 4)
     contents = film_mix(40)
     scenes = {size: region_scene(*size, 2, contents) for size in (small, large)}
+    case.write(CONTROL, 3)
     case.write(PICTURE0, picture(*small, 2, 1))
     film_thresholds(case)
     stream = Stream(case, 0, scenes, seed=2)
@@ -378,10 +379,13 @@ def film22():
     film_thresholds(case, repeat_max=1, motion_min=20, frame_max=16)
     stream = Stream(case, 0, {size: scene}, seed=7)
     passes = {}
-    for n in range(12):
+    for n in range(11):
         passes[n] = stream.run(n, 0, 1, size)
         if n == 8:
             passes["backward"] = stream.run(8, 1, 0, size)
+    # a threshold written during field 11 decides the locks of field 12
+    passes[11] = stream.run(11, 0, 1, size, at_row={0: lambda: case.write(MOTION_MIN, 0xFFFF)})
+    passes[12] = stream.run(12, 0, 1, size)
     locks = {n: {r.region: r.lock for r in results} for n, results in passes.items()}
     require(all(lock == NO_LOCK for n in range(8) for lock in locks[n].values()),
             "no lock before eight fields")
@@ -395,18 +399,22 @@ def film22():
         else:
             require(r.zero_sad > 0, "striped block as a field pair has a zero-vector difference")
     require({r.mode for r in striped} == {FIELD_PAIR, WOVEN}, "striped block in both modes")
+    require(all(lock == NO_LOCK for lock in locks[12].values()), "MOTION_MIN must end every lock")
     lost = min(n for n in range(9, 12) if locks[n][0] == NO_LOCK)
     return case, f"lock lost at field {lost}"
 
 
 def streams():
     case = Case("streams")
-    main, inset = (16, 1), (20, 2)
+    main, inset = (20, 1), (20, 2)
     scenes0 = {main: region_scene(*main, 2, film_mix(600))}
+    # columns 16 to 19 fall in region column 7, and their video keeps it from locking
+    scenes0[main].add(Moving(texture(620), 7, 1), (16, 20))
     patterns = [texture(610 + k) for k in range(3)]
     scenes1 = {inset: region_scene(*inset, 3, [Moving(patterns[0], -4, 1),
                                                Film(patterns[1], 6, 2, 2, 0),
                                                Moving(patterns[2], 8, -1)])}
+    case.write(CONTROL, 2)
     case.write(PICTURE0, picture(*main, 2, 1))
     case.write(PICTURE1, picture(*inset, 3, 1))
     film_thresholds(case)
@@ -418,8 +426,10 @@ def streams():
     forward = stream0.run(8, 0, 1, main)
     inset_pass = stream1.run(30, 0, 1, inset, at_row={1: lambda: reads.append(case.read(STATUS))})
     backward = stream0.run(8, 1, 0, main, at_row={0: lambda: reads.append(case.read(STATUS))})
-    require(row_locks(forward) == MIX_LOCKS and row_locks(backward) == MIX_LOCKS,
-            "stream 0 keeps its locks across the other stream")
+    expected = {**MIX_LOCKS, 7: NO_LOCK}
+    require(row_locks(forward) == expected and row_locks(backward) == expected,
+            f"stream 0 keeps its locks across the other stream, locks {row_locks(forward)}")
+    require(sum(r.region == 7 for r in forward) == 6, "region column 7 takes columns 14 to 19")
     require(all(r.lock == NO_LOCK and r.mode == FIELD_PAIR and r.stream == 1
                 for r in inset_pass), "stream 1 has no lock")
     require(any(r.mode == WOVEN for r in forward), "stream 0 needs woven blocks")

@@ -14,8 +14,8 @@ def texture(seed, radius=3, low=0, high=255):
     return np.rint(low + image * (high - low)).astype(np.uint8)
 
 
+# interlaced video, dx pixels and dy frame lines per field
 class Moving:
-    """Interlaced camera content, sampled at every field, dx pixels and dy frame lines per field."""
 
     def __init__(self, pattern, dx, dy):
         self.pattern, self.dx, self.dy = pattern, dx, dy
@@ -35,8 +35,8 @@ class Moving:
         return sign * 2 * self.dx, sign * self.dy
 
 
+# film, dx pixels and dy frame lines per frame
 class Film(Moving):
-    """Film at dx pixels and dy frame lines per frame, in 2:2 or 3:2 cadence."""
 
     def __init__(self, pattern, dx, dy, cadence, offset=0):
         super().__init__(pattern, dx, dy)
@@ -53,8 +53,8 @@ class Film(Moving):
         return sign * self.dx, sign * self.dy
 
 
+# static stripes, opposite levels in each frame line pair
 class Stripes:
-    """Static horizontal stripes, the two lines of each frame line pair at opposite levels."""
 
     def __init__(self, seed, levels=(50, 200), period=64):
         rng = np.random.default_rng(seed)
@@ -68,7 +68,6 @@ class Stripes:
 
 
 class Cut:
-    """One content up to a field, another from it on."""
 
     def __init__(self, before, after, first):
         self.before, self.after, self.first = before, after, first
@@ -77,8 +76,8 @@ class Cut:
         return (self.after if n >= self.first else self.before).render(n, lines, pixels)
 
 
+# areas are given in blocks, later areas on top
 class Scene:
-    """A picture of `width` x `height` blocks made of rectangular areas in block units."""
 
     def __init__(self, width, height, background, areas=()):
         self.width, self.height = width, height
