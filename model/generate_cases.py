@@ -374,7 +374,7 @@ def film22():
                 Film(patterns[2], 9, -2, 2, 0),
                 Moving(patterns[3], 12, 1)]
     scene = region_scene(*size, 4, contents)
-    stripes = scene.add(Stripes(501, (100, 140)), (9, 10))
+    scene.add(Stripes(501, (100, 140)), (9, 10))
     case.write(PICTURE0, picture(*size, 4, 1))
     film_thresholds(case, repeat_max=1, motion_min=20, frame_max=16)
     stream = Stream(case, 0, {size: scene}, seed=7)
