@@ -19,8 +19,13 @@ module motion_estimator_tb;
   localparam int STALL_CYCLES = 20000;
   localparam int AXI_TIMEOUT_CYCLES = 1000;
 
-  localparam int FETCH_VALID_PERCENT = 70;
-  localparam int VECTOR_READY_PERCENT = 60;
+  // back-pressure alternates runs of flow and of pause, and one pause in four is long enough
+  // to starve the staging buffer or fill the output queue in the middle of a block
+  localparam int FLOW_MAX = 60;
+  localparam int SHORT_PAUSE_MAX = 3;
+  localparam int LONG_PAUSE_MIN = 20;
+  localparam int LONG_PAUSE_MAX = 250;
+  localparam int LONG_PAUSE_PERCENT = 25;
 
   localparam logic [7:0] EVENT_WRITE = 8'h01;
   localparam logic [7:0] EVENT_READ = 8'h02;
@@ -172,7 +177,6 @@ module motion_estimator_tb;
   int core_low_edges;
   bit reset_boundary_pending;
   int reset_boundary;
-  bit fetch_done;
 
   // register port agent
   typedef enum logic [1:0] {
@@ -193,6 +197,26 @@ module motion_estimator_tb;
   bit register_busy;
   longint write_accept_edge;
   longint read_accept_edge;
+
+  typedef struct {
+    bit flowing;
+    int remaining;
+  } pattern_t;
+
+  // one cycle of a back-pressure pattern, true while it flows
+  function automatic bit next_flow(ref pattern_t pattern);
+    if (pattern.remaining <= 0) begin
+      pattern.flowing = !pattern.flowing;
+      if (pattern.flowing)
+        pattern.remaining = $urandom_range(FLOW_MAX, 1);
+      else if ($urandom_range(99) < LONG_PAUSE_PERCENT)
+        pattern.remaining = $urandom_range(LONG_PAUSE_MAX, LONG_PAUSE_MIN);
+      else
+        pattern.remaining = $urandom_range(SHORT_PAUSE_MAX, 1);
+    end
+    pattern.remaining--;
+    return pattern.flowing;
+  endfunction
 
   task automatic fail(string message);
     failure_count++;
@@ -686,6 +710,8 @@ module motion_estimator_tb;
     int beat;
     int event_index;
     bit offered;
+    pattern_t fetch_pattern;
+    fetch_pattern = '{flowing: 1'b0, remaining: 0};
     beat = 0;
     event_index = 0;
     offered = 0;
@@ -706,7 +732,7 @@ module motion_estimator_tb;
         end
         if (beat == fetch_count)
           break;
-        if (!random_traffic || $urandom_range(99) < FETCH_VALID_PERCENT) begin
+        if (!random_traffic || next_flow(fetch_pattern)) begin
           fetch_tdata = fetch_words[beat][255:0];
           fetch_tlast = fetch_words[beat][256];
           fetch_tuser = fetch_words[beat][257];
@@ -730,6 +756,8 @@ module motion_estimator_tb;
 
   // pass-through and vector ready, every cycle from the first edge
   task automatic drive_free_running_inputs();
+    pattern_t ready_pattern;
+    ready_pattern = '{flowing: 1'b0, remaining: 0};
     forever begin
       @(posedge core_clk);
       #(core_drive_ns);
@@ -737,7 +765,7 @@ module motion_estimator_tb;
         pass_in_data[32*i +: 32] = $urandom;
       pass_in_valid = 1'($urandom);
       pass_in_tag = 4'($urandom);
-      vector_tready = random_traffic ? ($urandom_range(99) < VECTOR_READY_PERCENT) : 1'b1;
+      vector_tready = random_traffic ? next_flow(ready_pattern) : 1'b1;
     end
   endtask
 
@@ -858,7 +886,6 @@ module motion_estimator_tb;
     core_low_edges = 0;
     reset_boundary_pending = 0;
     reset_boundary = 0;
-    fetch_done = 0;
     register_busy = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
@@ -908,7 +935,6 @@ module motion_estimator_tb;
 
     wait_core_drive();
     drive_fetch_stream();
-    fetch_done = 1;
 
     idle = 0;
     while (expect_pointer < expect_count || reset_boundary_pending) begin
