@@ -287,7 +287,6 @@ module cadence_detector (
             end
           end
         end
-        default: state <= IDLE;
       endcase
     end
   end
