@@ -818,17 +818,24 @@ module motion_estimator_tb;
   // failure and end of run
   // the other processes are started by main once it has set every variable, because a gate-level run
   // starts the bench's variables at random values
+  // the verdict is printed three quarters into a cycle, where no check or driver is active
+  task automatic wait_verdict_time();
+    @(posedge core_clk);
+    #(0.75 * period_ns);
+  endtask
+
   task automatic handle_failure();
     @(posedge core_clk);
     wait (failure_count != 0 || check_failed);
-    #(2.0 * period_ns);
+    repeat (2)
+      wait_verdict_time();
     run_finished = 1;
     $display("BENCH FAIL");
     $finish;
   endtask
 
   task automatic finish_pass();
-    wait_core_drive();
+    wait_verdict_time();
     if (failure_count == 0 && !check_failed) begin
       run_finished = 1;
       $display("BENCH PASS");
