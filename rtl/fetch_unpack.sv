@@ -150,9 +150,7 @@ module fetch_unpack (
           packet_kind <= '0;
         end
       end else begin
-        if (beat_index != 9'h1FF) begin
-          beat_index <= beat_index + 9'd1;
-        end
+        beat_index <= beat_index + 9'd1;
         if (to_window) begin
           field <= (field == 2'd2) ? 2'd0 : field + 2'd1;
         end

@@ -396,6 +396,7 @@ module motion_estimator #(
   logic [2:0][7:0]   read_address_odd;
   logic [2:0][3:0]   align_offset;
   logic [2:0]        align_odd_low;
+  logic [2:0]        align_clear;
   logic [1:0]        line_select;
   logic [2:0][SPAN_BITS-1:0] span;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -438,6 +439,7 @@ module motion_estimator #(
       .read_odd    (bank_read_odd[d]),
       .offset      (align_offset[d]),
       .odd_low     (align_odd_low[d]),
+      .clear       (align_clear[d]),
       .line_select (line_select),
       .span        (span[d]),
       .line        (zero_line[d])
@@ -506,7 +508,6 @@ module motion_estimator #(
   logic        array_woven;
   logic        array_swap;
   logic        array_half_odd;
-  logic        array_other_far;
   logic        record_push;
   logic [2:0]  record_index;
   logic        record_valid;
@@ -540,6 +541,7 @@ module motion_estimator #(
     .read_address_odd  (read_address_odd),
     .align_offset      (align_offset),
     .align_odd_low     (align_odd_low),
+    .align_clear       (align_clear),
     .line_select       (line_select),
     .array_valid       (array_valid),
     .array_first       (array_first),
@@ -548,7 +550,6 @@ module motion_estimator #(
     .array_woven       (array_woven),
     .array_swap        (array_swap),
     .array_half_odd    (array_half_odd),
-    .array_other_far   (array_other_far),
     .record_push       (record_push),
     .record_index      (record_index),
     .record_valid      (record_valid),
@@ -585,7 +586,6 @@ module motion_estimator #(
     .read_woven      (array_woven),
     .read_swap       (array_swap),
     .read_half_odd   (array_half_odd),
-    .read_other_far  (array_other_far),
     .span_near       (span[0]),
     .span_middle     (span[1]),
     .span_far        (span[2]),

@@ -13,7 +13,6 @@ module sad_array #(
   input  logic                        read_woven,
   input  logic                        read_swap,
   input  logic                        read_half_odd,
-  input  logic                        read_other_far,
   input  logic [(7+LANES)*8-1:0]      span_near,
   input  logic [(7+LANES)*8-1:0]      span_middle,
   input  logic [(7+LANES)*8-1:0]      span_far,
@@ -27,9 +26,6 @@ module sad_array #(
   logic [63:0]  row_a;
   logic [63:0]  row_b;
   logic         stage_first;
-  logic         stage_woven;
-  logic         stage_half_odd;
-  logic         stage_other_far;
   logic [3:0]   done_delay;
   logic [(7+LANES)*8-1:0] span_other;
 
@@ -58,22 +54,16 @@ module sad_array #(
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_first <= 1'b0;
-      stage_woven <= 1'b0;
-      stage_half_odd <= 1'b0;
-      stage_other_far <= 1'b0;
       done_delay <= '0;
     end else begin
       stage_first <= read_valid & read_first;
-      stage_woven <= read_woven;
-      stage_half_odd <= read_half_odd;
-      stage_other_far <= read_other_far;
       done_delay <= {done_delay[2:0], read_valid & read_last};
     end
   end
 
   assign current_line = row_a;
   assign sad_done = done_delay[3];
-  assign span_other = stage_other_far ? span_far : span_near;
+  assign span_other = span_near | span_far;
 
   // lanes; in field-pair mode the near field is matched at half the displacement,
   // so two neighbouring lanes share a start pixel
@@ -82,11 +72,20 @@ module sad_array #(
     localparam int HALF_ODD = (lane + 1) / 2;
 
     logic [63:0] reference_b;
+    logic        lane_woven;
+    logic        lane_half_odd;
+
+    // each lane has its own copy of the steering, so no select drives every lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_woven <= read_woven & ~reset;
+      lane_half_odd <= read_half_odd & ~reset;
+    end
 
     always_comb begin
-      if (stage_woven) begin
+      if (lane_woven) begin
         reference_b = span_other[8*lane +: 64];
-      end else if (stage_half_odd) begin
+      end else if (lane_half_odd) begin
         reference_b = span_other[8*HALF_ODD +: 64];
       end else begin
         reference_b = span_other[8*HALF_EVEN +: 64];

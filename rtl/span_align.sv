@@ -6,6 +6,7 @@ module span_align #(
   input  logic [127:0]             read_odd,
   input  logic [3:0]               offset,
   input  logic                     odd_low,
+  input  logic                     clear,
   input  logic [1:0]               line_select,
   output logic [(7+LANES)*8-1:0]   span,
   output logic [63:0]              line
@@ -34,8 +35,10 @@ module span_align #(
     shifted = SPAN_BITS'(word_pair >> {offset, 3'b000});
   end
 
+  // the unused one of the two other-reference spans is cleared, so that the SAD
+  // array can OR them instead of steering a wide multiplexer
   always_ff @(posedge clk) begin
-    span <= shifted;
+    span <= shifted & {SPAN_BITS{~clear}};
   end
 
   // zero-displacement line of the block for the cadence sums

@@ -43,29 +43,46 @@ module stall_control #(
 
   assign stall_next = (write_next & ~fields_ready) | (push_next & output_full);
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stall_field_0 <= 1'b0;
-      stall_field_1 <= 1'b0;
-      stall_field_2 <= 1'b0;
-      stall_sad <= 1'b0;
-      stall_control <= 1'b0;
-    end else begin
-      stall_field_0 <= stall_next;
-      stall_field_1 <= stall_next;
-      stall_field_2 <= stall_next;
-      stall_sad <= stall_next;
-      stall_control <= stall_next;
-    end
+    stall_field_0 <= stall_next & ~reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall_field_1 <= stall_next & ~reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall_field_2 <= stall_next & ~reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall_sad <= stall_next & ~reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall_control <= stall_next & ~reset;
   end
 
   assign stall_field = {stall_field_2, stall_field_1, stall_field_0};
   assign stall_array = stall_sad;
   assign stall_south = stall_control;
 
-  // vectors sent, counted from the registered handshake
-  logic transfer_valid;
-  logic transfer_ready;
+  // vectors sent, counted from the registered handshake; each bit toggles when
+  // every bit below it is set, which keeps the carry out of a ripple chain
+  logic        transfer_valid;
+  logic        transfer_ready;
+  logic [31:0] count_toggle;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      count_toggle[i] = transfer_valid & transfer_ready & (&(vector_count | ~((32'd1 << i) - 32'd1)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,9 +92,7 @@ module stall_control #(
     end else begin
       transfer_valid <= vector_tvalid;
       transfer_ready <= vector_tready;
-      if (transfer_valid && transfer_ready) begin
-        vector_count <= vector_count + 32'd1;
-      end
+      vector_count <= vector_count ^ count_toggle;
     end
   end
 

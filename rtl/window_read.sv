@@ -18,6 +18,7 @@ module window_read #(
   output logic [2:0][7:0]      read_address_odd,
   output logic [2:0][3:0]      align_offset,
   output logic [2:0]           align_odd_low,
+  output logic [2:0]           align_clear,
   output logic [1:0]           line_select,
   output logic                 array_valid,
   output logic                 array_first,
@@ -26,7 +27,6 @@ module window_read #(
   output logic                 array_woven,
   output logic                 array_swap,
   output logic                 array_half_odd,
-  output logic                 array_other_far,
   output logic                 record_push,
   output logic [2:0]           record_index,
   output logic                 record_valid,
@@ -270,6 +270,9 @@ module window_read #(
     align_odd_low[0] = tag_data.odd_near;
     align_odd_low[1] = tag_data.odd_middle;
     align_odd_low[2] = tag_data.odd_far;
+    align_clear[0] = tag_data.other_far;
+    align_clear[1] = 1'b0;
+    align_clear[2] = ~tag_data.other_far;
     line_select = tag_data.column;
     array_valid = tag_data.valid;
     array_first = tag_data.first;
@@ -278,7 +281,6 @@ module window_read #(
     array_woven = tag_data.woven;
     array_swap = tag_data.swap;
     array_half_odd = tag_data.half_odd;
-    array_other_far = tag_data.other_far;
   end
 
   // cadence lines of the zero slot

@@ -27,16 +27,17 @@ module window_write (
     end
   end
 
+  // the data pins follow the staging head, which matters only in a write cycle
   always_ff @(posedge clk) begin
     if (write_load) begin
       address_even <= write_address_even;
       address_odd <= write_address_odd;
-      data_even <= write_data[127:0];
-      data_odd <= write_data[255:128];
-    end else if (read_enable) begin
+    end else begin
       address_even <= read_address_even;
       address_odd <= read_address_odd;
     end
+    data_even <= write_data[127:0];
+    data_odd <= write_data[255:128];
   end
 
 endmodule
