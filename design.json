@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
@@ -69,7 +69,8 @@
       "+test=film22",
       "+test=streams",
       "+test=range"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/core.py",

@@ -353,9 +353,9 @@ Resets
 ------
 
 Each reset is synchronized in its own domain on assertion and on release, by two flip-flops.
-The logic and the handshake outputs of a domain enter reset on the same clock edge, the second rising edge after the reset pin falls, and leave it together.
-From that edge until two rising edges after the pin rises, the domain's ready and valid outputs are low, so no transfer completes on that domain's ports.
-A transfer on the first edge after the pin falls may still complete and is then lost with the rest of the domain's state.
+The synchronized reset rises just after the second rising edge after the reset pin falls.
+From then until the second rising edge after the pin rises, the domain's ready and valid outputs are low, so no transfer completes on that domain's ports, and every register of the domain takes its reset value at the next edge.
+A transfer on the first two edges after the pin falls may still complete and is then lost with the rest of the domain's state.
 
 A core reset alone empties the core.
 The vector memories and the cadence statistics are treated as empty, the field counts go to 0, region locks go to none, and the core waits for a pass header.

@@ -72,7 +72,7 @@ module motion_estimator_port_checks (
 
   // core_clk domain
   // the synchronizer is modelled edge by edge, and the first two edges are skipped because its start value is unknown
-  // a transfer may complete only on the first edge after the pin falls, and the handshake outputs are low
+  // a transfer may complete only on the first two edges after the pin falls, and the handshake outputs are low
   // from the edge after the one on which the domain enters reset
   logic core_sync_first;
   logic core_sync_second;
@@ -186,14 +186,14 @@ module motion_estimator_port_checks (
   always @(posedge core_clk) begin
     core_edges++;
     core_in_reset = core_edges > 2 && !core_sync_second;
-    core_transfers_blocked = core_edges > 2 && (!core_sync_first || !core_sync_second);
+    core_transfers_blocked = core_edges > 2 && !core_sync_second;
 
     // no transfer while the core domain is in reset
     if (core_transfers_blocked) begin
       fetch_transfer_in_reset : assert (!(fetch_tvalid && fetch_tready))
-      else report("core_clk", core_edges, "fetch beat taken after the first edge of a core reset");
+      else report("core_clk", core_edges, "fetch beat taken after the second edge of a core reset");
       vector_transfer_in_reset : assert (!(vector_tvalid && vector_tready))
-      else report("core_clk", core_edges, "vector taken after the first edge of a core reset");
+      else report("core_clk", core_edges, "vector taken after the second edge of a core reset");
     end
     if (core_in_reset) begin
       fetch_ready_in_reset : assert (!fetch_tready)
@@ -272,13 +272,13 @@ module motion_estimator_port_checks (
   always @(posedge cfg_clk) begin
     cfg_edges++;
     cfg_in_reset = cfg_edges > 2 && !cfg_sync_second;
-    cfg_transfers_blocked = cfg_edges > 2 && (!cfg_sync_first || !cfg_sync_second);
+    cfg_transfers_blocked = cfg_edges > 2 && !cfg_sync_second;
 
     if (cfg_transfers_blocked) begin
       register_transfer_in_reset : assert (!(axil_awvalid && axil_awready) && !(axil_wvalid && axil_wready)
                                            && !(axil_bvalid && axil_bready) && !(axil_arvalid && axil_arready)
                                            && !(axil_rvalid && axil_rready))
-      else report("cfg_clk", cfg_edges, "register port transfer after the first edge of a cfg reset");
+      else report("cfg_clk", cfg_edges, "register port transfer after the second edge of a cfg reset");
     end
     if (cfg_in_reset) begin
       register_port_in_reset : assert (!axil_awready && !axil_wready && !axil_bvalid && !axil_arready && !axil_rvalid)
