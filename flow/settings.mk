@@ -1,0 +1,31 @@
+# synthesis
+export SYNTH_VT ?= LVT RVT
+export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+export SYNTH_PARAMETERS ?= LANES=9 SCAN_CHAINS=16
+
+# floorplan
+export CORE_UTILIZATION ?= 0.53
+export CORE_ASPECT ?= 1.5
+export CORE_MARGIN ?= 2.16
+export BANK_CHANNEL ?= 25
+export VECTOR_CHANNEL ?= 10
+export PASS_COLUMN_MIN ?= 8
+export MACRO_HALO ?= 2
+export TAP_DISTANCE ?= 25
+
+# scan
+export SCAN_CELL ?= SDFHx1
+export SCAN_EXCLUDE ?= u_core_reset_sync/* u_cfg_reset_sync/*
+export SCAN_CHAINS ?= 16
+
+# power grid
+export PDN_M7_PITCH ?= 10.8
+export PDN_TOP_PITCH ?= 21.6
+
+# placement
+export PLACE_DENSITY ?= 0.60
+export SCAN_BAND ?= 10
+
+# layers
+export TOP_SIGNAL_LAYER ?= M7
+export TOP_SUPPLY_LAYER ?= M9
