@@ -17,14 +17,15 @@ export TAP_DISTANCE ?= 25
 export SCAN_CELL ?= SDFHx1
 export SCAN_EXCLUDE ?= u_core_reset_sync/* u_cfg_reset_sync/*
 export SCAN_CHAINS ?= 16
+export SCAN_BAND ?= 10
 
 # power grid
 export PDN_M7_PITCH ?= 10.8
 export PDN_TOP_PITCH ?= 21.6
+export PDN_POWER_MW ?= 75
 
 # placement
 export PLACE_DENSITY ?= 0.60
-export SCAN_BAND ?= 10
 
 # layers
 export TOP_SIGNAL_LAYER ?= M7
