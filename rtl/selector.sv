@@ -54,9 +54,26 @@ module selector #(
 
   assign head = record[record_read];
 
-  // stage 1: every lane against every other lane
+  // the head record waits at least four cycles for its sums, so its penalty and
+  // the cost it must beat are registered ahead of stage 1; the running winner
+  // last changed three cycles before a candidate's sums arrive
+  logic [2:0]  head_index;
+  logic [1:0]  head_shift;
+  logic [7:0]  head_penalty;
+  logic [15:0] threshold;
+
+  assign head_index = head[21:19];
+  assign head_shift = head[3:2];
+
+  always_ff @(posedge clk) begin
+    head_penalty <= penalties[8*head_index +: 8];
+    threshold <= {1'b0, winner_cost} - {8'd0, head_penalty};
+  end
+
+  // stage 1: every lane against every other lane and against the running winner
   logic                   pairwise_valid;
-  logic [LANES-1:0][13:0] pairwise_sad;
+  logic [LANES-1:0][14:0] pairwise_cost;
+  logic [LANES-1:0]       pairwise_better;
   logic [LANES-1:0][LANES-1:0] pairwise_beats;
   logic [2:0]             pairwise_index;
   logic                   pairwise_candidate_valid;
@@ -65,10 +82,6 @@ module selector #(
   logic [1:0]             pairwise_shift;
   logic                   pairwise_block_start;
   logic                   pairwise_block_end;
-  logic [7:0]             pairwise_penalty;
-  logic [1:0]             head_shift;
-
-  assign head_shift = head[3:2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -78,27 +91,29 @@ module selector #(
     end
   end
 
-  // on equal sums the lower lane wins when its offset is nearer zero, or as near and negative
+  // on equal sums the lower lane wins when its offset is nearer zero, or as near and negative;
+  // against the winner, equal costs go to the lower candidate index
   always_ff @(posedge clk) begin
-    pairwise_sad <= sad;
     for (int i = 0; i < LANES; i++) begin
+      pairwise_cost[i] <= 15'(sad[i]) + 15'(head_penalty);
+      pairwise_better[i] <= ($signed({2'b00, sad[i]}) < $signed(threshold)) || (({2'b00, sad[i]} == threshold) && (head_index < winner_index));
       for (int j = i + 1; j < LANES; j++) begin
         pairwise_beats[i][j] <= (sad[i] < sad[j]) || ((sad[i] == sad[j]) && (5'(i + j) >= 5'(2 * OFFSET_MAX) + {2'b00, head_shift, 1'b0}));
       end
     end
-    pairwise_index <= head[21:19];
+    pairwise_index <= head_index;
     pairwise_candidate_valid <= head[18];
     pairwise_vx <= head[17:10];
     pairwise_vy <= head[9:4];
     pairwise_shift <= head_shift;
     pairwise_block_start <= head[1];
     pairwise_block_end <= head[0];
-    pairwise_penalty <= penalties[8*head[21:19] +: 8];
   end
 
-  // stage 2: lane minimum and penalty
+  // stage 2: lane minimum
   logic [LANES-1:0] lane_wins;
-  logic [13:0]      lane_sad;
+  logic [14:0]      lane_cost;
+  logic             lane_better;
   logic [3:0]       lane_number;
 
   always_comb begin
@@ -112,16 +127,19 @@ module selector #(
         end
       end
     end
-    lane_sad = '0;
+    lane_cost = '0;
+    lane_better = 1'b0;
     lane_number = '0;
     for (int i = 0; i < LANES; i++) begin
-      lane_sad = lane_sad | (pairwise_sad[i] & {14{lane_wins[i]}});
+      lane_cost = lane_cost | (pairwise_cost[i] & {15{lane_wins[i]}});
+      lane_better = lane_better | (pairwise_better[i] & lane_wins[i]);
       lane_number = lane_number | (4'(i) & {4{lane_wins[i]}});
     end
   end
 
   logic        candidate_present;
   logic [14:0] candidate_cost;
+  logic        candidate_better;
   logic [2:0]  candidate_index;
   logic        candidate_valid;
   logic [7:0]  candidate_vx;
@@ -142,7 +160,8 @@ module selector #(
   end
 
   always_ff @(posedge clk) begin
-    candidate_cost <= 15'(lane_sad) + 15'(pairwise_penalty);
+    candidate_cost <= lane_cost;
+    candidate_better <= lane_better;
     candidate_index <= pairwise_index;
     candidate_valid <= pairwise_candidate_valid;
     candidate_vx <= pairwise_vx + {{3{lane_offset[4]}}, lane_offset};
@@ -153,10 +172,6 @@ module selector #(
   end
 
   // candidate compare; the zero candidate opens every block and is always valid
-  logic better;
-
-  assign better = (candidate_cost < winner_cost) || ((candidate_cost == winner_cost) && (candidate_index < winner_index));
-
   always_ff @(posedge clk) begin
     if (reset) begin
       winner_final <= 1'b0;
@@ -167,7 +182,7 @@ module selector #(
       winner_offset <= '0;
     end else begin
       winner_final <= candidate_present & candidate_block_end;
-      if (candidate_present && (candidate_block_start || (candidate_valid && better))) begin
+      if (candidate_present && (candidate_block_start || (candidate_valid && candidate_better))) begin
         winner_vx <= candidate_vx;
         winner_vy <= candidate_vy;
         winner_cost <= candidate_cost;

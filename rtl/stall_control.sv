@@ -72,17 +72,21 @@ module stall_control #(
   assign stall_array = stall_sad;
   assign stall_south = stall_control;
 
-  // vectors sent, counted from the registered handshake; each bit toggles when
-  // every bit below it is set, which keeps the carry out of a ripple chain
-  logic        transfer_valid;
-  logic        transfer_ready;
-  logic [31:0] count_toggle;
+  // vectors sent, counted from the registered handshake; the upper three bytes
+  // change at most once in 256 transfers, so their increments and all-ones flags
+  // are registered a cycle ahead and no carry runs through all 32 bits
+  logic       transfer_valid;
+  logic       transfer_ready;
+  logic       count_step;
+  logic [3:0] byte_carry;
+  logic [3:1][7:0] byte_next;
+  logic [2:1]      byte_full;
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      count_toggle[i] = transfer_valid & transfer_ready & (&(vector_count | ~((32'd1 << i) - 32'd1)));
-    end
-  end
+  assign count_step = transfer_valid & transfer_ready;
+  assign byte_carry[0] = count_step;
+  assign byte_carry[1] = count_step & (&vector_count[7:0]);
+  assign byte_carry[2] = byte_carry[1] & byte_full[1];
+  assign byte_carry[3] = byte_carry[2] & byte_full[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,7 +96,23 @@ module stall_control #(
     end else begin
       transfer_valid <= vector_tvalid;
       transfer_ready <= vector_tready;
-      vector_count <= vector_count ^ count_toggle;
+      if (byte_carry[0]) begin
+        vector_count[7:0] <= vector_count[7:0] + 8'd1;
+      end
+      for (int k = 1; k < 4; k++) begin
+        if (byte_carry[k]) begin
+          vector_count[8*k +: 8] <= byte_next[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      byte_next[k] <= vector_count[8*k +: 8] + 8'd1;
+    end
+    for (int k = 1; k < 3; k++) begin
+      byte_full[k] <= &vector_count[8*k +: 8];
     end
   end
 
