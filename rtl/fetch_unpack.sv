@@ -198,14 +198,23 @@ module fetch_unpack (
   assign command_valid = (command_count != 2'd0);
   assign {command_kind, command_fields} = command[command_read];
 
+  // wide stores load from the head whenever their slot is free, from registered
+  // conditions only; a beat that does not move is overwritten by the one that does
+
   // current blocks of the next block packet
+  logic current_open;
+
+  assign current_open = (packet_kind == 2'd3) && !current_full;
+
   always_ff @(posedge clk) begin
-    if (move && to_current) begin
-      case (beat_index[1:0])
-        2'd1: block_current <= head_data;
-        2'd2: block_previous <= head_data;
-        default: block_following <= head_data;
-      endcase
+    if (current_open && (beat_index == 9'd1)) begin
+      block_current <= head_data;
+    end
+    if (current_open && (beat_index == 9'd2)) begin
+      block_previous <= head_data;
+    end
+    if (current_open && (beat_index == 9'd3)) begin
+      block_following <= head_data;
     end
   end
 
@@ -221,7 +230,7 @@ module fetch_unpack (
 
   // temporal row of a pass packet, one beat at a time
   always_ff @(posedge clk) begin
-    if (move && to_temporal) begin
+    if ((packet_kind == 2'd1) && (!temporal_valid || temporal_pop)) begin
       temporal_data <= head_data;
     end
   end
@@ -246,7 +255,7 @@ module fetch_unpack (
     assign window_data[d] = slot[slot_read];
 
     always_ff @(posedge clk) begin
-      if (window_push[d]) begin
+      if (window_count[d] != 2'd2) begin
         slot[slot_write] <= head_data;
       end
     end

@@ -28,7 +28,11 @@ module mode_decision (
   always_comb begin
     place = PLACE_NONE;
     if (lock == 2'd1) begin
-      place = phase[0] ? PLACE_SECOND : PLACE_FIRST_A;
+      if (phase[0]) begin
+        place = PLACE_SECOND;
+      end else begin
+        place = PLACE_FIRST_A;
+      end
     end else if (lock == 2'd2) begin
       case (phase)
         3'd0: place = PLACE_FIRST_A;

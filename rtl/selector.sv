@@ -74,7 +74,7 @@ module selector #(
   logic                   pairwise_valid;
   logic [LANES-1:0][14:0] pairwise_cost;
   logic [LANES-1:0]       pairwise_better;
-  logic [LANES-1:0][LANES-1:0] pairwise_beats;
+  logic [LANES*LANES-1:0] pairwise_beats;
   logic [2:0]             pairwise_index;
   logic                   pairwise_candidate_valid;
   logic [7:0]             pairwise_vx;
@@ -97,8 +97,10 @@ module selector #(
     for (int i = 0; i < LANES; i++) begin
       pairwise_cost[i] <= 15'(sad[i]) + 15'(head_penalty);
       pairwise_better[i] <= ($signed({2'b00, sad[i]}) < $signed(threshold)) || (({2'b00, sad[i]} == threshold) && (head_index < winner_index));
-      for (int j = i + 1; j < LANES; j++) begin
-        pairwise_beats[i][j] <= (sad[i] < sad[j]) || ((sad[i] == sad[j]) && (5'(i + j) >= 5'(2 * OFFSET_MAX) + {2'b00, head_shift, 1'b0}));
+      for (int j = 0; j < LANES; j++) begin
+        if (j > i) begin
+          pairwise_beats[LANES*i+j] <= (sad[i] < sad[j]) || ((sad[i] == sad[j]) && (5'(i + j) >= 5'(2 * OFFSET_MAX) + {2'b00, head_shift, 1'b0}));
+        end
       end
     end
     pairwise_index <= head_index;
@@ -121,9 +123,9 @@ module selector #(
       lane_wins[i] = 1'b1;
       for (int j = 0; j < LANES; j++) begin
         if (j > i) begin
-          lane_wins[i] = lane_wins[i] & pairwise_beats[i][j];
+          lane_wins[i] = lane_wins[i] & pairwise_beats[LANES*i+j];
         end else if (j < i) begin
-          lane_wins[i] = lane_wins[i] & ~pairwise_beats[j][i];
+          lane_wins[i] = lane_wins[i] & ~pairwise_beats[LANES*j+i];
         end
       end
     end

@@ -18,6 +18,7 @@ module span_align #(
   logic [127:0] word_odd;
   logic [255:0] word_pair;
   logic [SPAN_BITS-1:0] shifted;
+  logic [127:0] line_word;
 
   // read data
   always_ff @(posedge clk) begin
@@ -42,12 +43,7 @@ module span_align #(
   end
 
   // zero-displacement line of the block for the cadence sums
-  always_comb begin
-    if (line_select[1]) begin
-      line = line_select[0] ? word_odd[127:64] : word_odd[63:0];
-    end else begin
-      line = line_select[0] ? word_even[127:64] : word_even[63:0];
-    end
-  end
+  assign line_word = line_select[1] ? word_odd : word_even;
+  assign line = line_select[0] ? line_word[127:64] : line_word[63:0];
 
 endmodule

@@ -65,12 +65,7 @@ module window_read #(
   assign vy_half = candidate_vy[5:1];
 
   // the lanes shift left only where a span would reach a third word
-  always_comb begin
-    start_shift = 2'd0;
-    if (LANES > 9 && int'(start_unshifted[3:0]) > SHIFT_FREE) begin
-      start_shift = 2'(int'(start_unshifted[3:0]) - SHIFT_FREE);
-    end
-  end
+  assign start_shift = ((LANES > 9) && (int'(start_unshifted[3:0]) > SHIFT_FREE)) ? 2'(int'(start_unshifted[3:0]) - SHIFT_FREE) : 2'd0;
 
   // first window line of each compared row, always within lines 0 to 19
   always_comb begin
