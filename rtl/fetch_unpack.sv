@@ -80,8 +80,8 @@ module fetch_unpack (
   assign {head_user, head_last, head_data} = entry[entry_read];
   assign head_kind = head_data[3:0];
 
-  // packet parser; after a core reset, and after a header of an unknown kind,
-  // beats are dropped until the next pass header
+  // packet parser; after a core reset every beat is dropped until a pass header,
+  // and the data beats of a header of an unknown kind are dropped
   logic       dropping;
   logic [1:0] packet_kind;
   logic [8:0] beat_index;
@@ -140,14 +140,9 @@ module fetch_unpack (
       if (head_user) begin
         beat_index <= 9'd1;
         field <= '0;
+        packet_kind <= to_command ? head_kind[1:0] : 2'd0;
         if (head_kind == KIND_PASS) begin
           dropping <= 1'b0;
-          packet_kind <= 2'd1;
-        end else if (to_command) begin
-          packet_kind <= head_kind[1:0];
-        end else begin
-          dropping <= 1'b1;
-          packet_kind <= '0;
         end
       end else begin
         beat_index <= beat_index + 9'd1;

@@ -149,15 +149,9 @@ module window_read #(
   assign start_x = term_start - {6'd0, term_shift};
 
   // floor((vx - h - s) / 2) differs from floor((vx - h) / 2) by ceil((s - lsb) / 2)
+  assign half_adjust = 2'(({1'b0, term_shift} + 3'd1 - {2'd0, term_lane_odd}) >> 1);
+
   always_comb begin
-    case ({term_shift, term_lane_odd})
-      3'b010: half_adjust = 2'd1;
-      3'b100: half_adjust = 2'd1;
-      3'b101: half_adjust = 2'd1;
-      3'b110: half_adjust = 2'd2;
-      3'b111: half_adjust = 2'd1;
-      default: half_adjust = 2'd0;
-    endcase
     if (term_woven) begin
       start_y = start_x;
     end else begin
