@@ -48,7 +48,7 @@ A candidate must be in its register by the end of cycle 5k-1, when ``window_read
      - vector memory word c+1
      - 4
 
-The write cycles 0, 5, 10, 15 and 20 each take one beat of every field from the staging queues.
+The write cycles 0, 5, 10, 15 and 20 each take one beat of every field from the staging buffer.
 The block's context (column, row, region, mode, partner, reference fields) is loaded one cycle before cycle 0, and the current block and its partner are copied into ``sad_array`` at the end of cycle 1, after the previous block's last broadcast row has been taken.
 The cadence lines of the zero slot reach ``cadence_detector`` in cycles 4 to 7.
 
@@ -144,16 +144,16 @@ A copy drives the enable of one ``clock_gate`` at the root of its region's gated
 ``core_clk`` reaches ``fetch_unpack``, ``stall_control``, ``vector_output`` and ``pass_through`` directly, and ``cfg_clk`` clocks ``control_registers``.
 
 Two events can be refused.
-A block write cycle needs one beat in each of the three window queues, and the block's vector word needs a free place in ``vector_output``.
+A block write cycle needs a beat for each of the three fields, and the block's vector word needs a free place in ``vector_output``.
 The sequencer gives each event as two registered flags, one for the edge that ends the current cycle (``write_now``, ``push_now``) and one for the edge after (``write_soon``, and the selector's ``winner_final``).
 The stall for the next cycle is::
 
    write = stall ? write_now : write_soon
    push  = stall ? push_now  : winner_final
-   stall_next = write & (some window queue is empty and gets no beat this cycle)
+   stall_next = write & (some field has no beat and gets none this cycle)
               | push & (vector_output holds DEPTH words)
 
-The first write of a block (cycle 0) needs no stall, because a block starts only when every window queue holds a beat.
+The first write of a block (cycle 0) needs no stall, because a block starts only when every field's beat is in.
 Strobes from gated registers to free-running logic are ANDed with the stall copy of their region, so a held cycle does not repeat them.
 
 .. list-table::
@@ -172,7 +172,7 @@ Strobes from gated registers to free-running logic are ANDed with the stall copy
 Staging buffer
 --------------
 
-``fetch_unpack`` is free-running, so the queues keep filling through a stall.
+``fetch_unpack`` is free-running, so the staging buffer keeps filling through a stall.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +192,14 @@ Staging buffer
    * - temporal row
      - 1 beat
      - one beat of a pass packet
-   * - window queues
-     - 3 x 2 beats
-     - window beats of the field at distance 1, 2 and 3
+   * - window beats
+     - 3 beats
+     - one window beat for each of the fields at distance 1, 2 and 3
 
 ``fetch_tready`` is registered.
 It is raised for the next cycle when the entries held, plus one if ready is high now, less one if an entry leaves now, are at most one, so the beat that may arrive while ready falls always has a place.
-A beat leaves the input buffer only when its destination has room, and window beats go to the queues in the order field 1, 2, 3 in both packet kinds.
+A beat leaves the input buffer only when its destination has room, and window beats arrive in the order field 1, 2, 3 in both packet kinds.
+One beat for each field is enough, because a field's beats are used at least three cycles apart in a refill and five in a block, and a freed place is filled again in the next cycle.
 The wide stores load the head beat whenever their slot is free and keep the one that leaves, so their 256-bit enables come from registers and not from the parser's decision.
 After a core reset every beat is dropped until a pass header, and the data beats of a header of an unknown kind are dropped.
 
@@ -207,9 +208,9 @@ Row refill
 
 A row header is taken when the sequencer is idle or in its last cycle of the previous row's last block, so the first refill write is in cycle 40 of that block at the earliest, after its last read.
 The refill then writes one beat a cycle in packet order (pair p, line l, field d) to both banks of field d at address 8l + ((p + 5) mod 8).
-A cycle whose queue is empty is an idle cycle, not a stall, because nothing behind the refill depends on its timing.
+A cycle whose beat has not arrived is an idle cycle, not a stall, because nothing behind the refill depends on its timing.
 The first block of the row follows when its header, its three current blocks and its first window beats are in.
-In the workload a row costs 420 refill cycles and about 5 more to start the first block, and the run measures 42.39 cycles per block.
+In the workload a row costs 420 refill cycles and about 5 more to start the first block, and the run measures 42.40 cycles per block.
 
 Pass start
 ----------

@@ -20,7 +20,7 @@ module block_sequencer (
   input  logic              temporal_valid,
   input  logic [255:0]      temporal_data,
   output logic              temporal_pop,
-  input  logic [2:0][1:0]   window_count,
+  input  logic [2:0]        window_full,
   output logic [2:0]        window_pop,
   output logic [2:0]        write_load,
   output logic [7:0]        write_address_even,
@@ -138,7 +138,7 @@ module block_sequencer (
 
   assign dispatch = (state == IDLE) || block_end;
   assign in_flight_empty = (in_flight == 2'd0) && !memory_pending && !block_active;
-  assign fields_present = (window_count[0] != 2'd0) && (window_count[1] != 2'd0) && (window_count[2] != 2'd0);
+  assign fields_present = &window_full;
   assign start_pass = dispatch && command_valid && (command_kind == KIND_PASS) && in_flight_empty && !cadence_busy;
   assign start_row = dispatch && command_valid && (command_kind == KIND_ROW);
   assign start_block = dispatch && command_valid && (command_kind == KIND_BLOCK) && current_full && fields_present && next_settled && !cadence_busy;
@@ -153,7 +153,7 @@ module block_sequencer (
   logic       refill_done;
 
   assign init_step = (state == PASS_INIT) && temporal_valid;
-  assign refill_step = (state == REFILL) && (window_count[refill_field] != 2'd0);
+  assign refill_step = (state == REFILL) && window_full[refill_field];
   assign refill_done = (refill_pair == 3'd6) && (refill_line == 5'd19) && (refill_field == 2'd2);
 
   always_ff @(posedge clk) begin

@@ -19,7 +19,7 @@ module fetch_unpack (
   output logic [255:0]      temporal_data,
   input  logic              temporal_pop,
   output logic [2:0]        window_push,
-  output logic [2:0][1:0]   window_count,
+  output logic [2:0]        window_full,
   output logic [2:0][255:0] window_data,
   input  logic [2:0]        window_pop
 );
@@ -124,7 +124,7 @@ module fetch_unpack (
       has_room = ~current_full;
     end
     if (to_window) begin
-      has_room = (window_count[field] != 2'd2);
+      has_room = ~window_full[field];
     end
   end
 
@@ -240,34 +240,24 @@ module fetch_unpack (
     end
   end
 
-  // window beats, one queue of two beats for each field
+  // window beats, one for each field; a field's beats are at least three
+  // cycles apart in a refill and five in a block, so one place keeps the rate
   for (genvar d = 0; d < 3; d++) begin : g_field
-    logic [255:0] slot [2];
-    logic         slot_write;
-    logic         slot_read;
-
     assign window_push[d] = move & to_window & (field == 2'(d));
-    assign window_data[d] = slot[slot_read];
 
     always_ff @(posedge clk) begin
-      if (window_count[d] != 2'd2) begin
-        slot[slot_write] <= head_data;
+      if (!window_full[d]) begin
+        window_data[d] <= head_data;
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        slot_write <= 1'b0;
-        slot_read <= 1'b0;
-        window_count[d] <= '0;
-      end else begin
-        if (window_push[d]) begin
-          slot_write <= ~slot_write;
-        end
-        if (window_pop[d]) begin
-          slot_read <= ~slot_read;
-        end
-        window_count[d] <= window_count[d] + 2'(window_push[d]) - 2'(window_pop[d]);
+        window_full[d] <= 1'b0;
+      end else if (window_push[d]) begin
+        window_full[d] <= 1'b1;
+      end else if (window_pop[d]) begin
+        window_full[d] <= 1'b0;
       end
     end
   end

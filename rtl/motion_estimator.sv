@@ -141,7 +141,7 @@ module motion_estimator #(
   logic [255:0]      temporal_data;
   logic              temporal_pop;
   logic [2:0]        window_push;
-  logic [2:0][1:0]   window_count;
+  logic [2:0]        window_full;
   logic [2:0][255:0] window_data;
   logic [2:0]        window_pop;
 
@@ -166,7 +166,7 @@ module motion_estimator #(
     .temporal_data   (temporal_data),
     .temporal_pop    (temporal_pop),
     .window_push     (window_push),
-    .window_count    (window_count),
+    .window_full     (window_full),
     .window_data     (window_data),
     .window_pop      (window_pop)
   );
@@ -196,7 +196,7 @@ module motion_estimator #(
     .write_now     (write_now),
     .write_soon    (write_soon),
     .window_push   (window_push),
-    .window_count  (window_count),
+    .window_full   (window_full),
     .push_now      (push_now),
     .push_soon     (winner_final),
     .output_fill   (output_fill),
@@ -319,7 +319,7 @@ module motion_estimator #(
     .temporal_valid       (temporal_valid),
     .temporal_data        (temporal_data),
     .temporal_pop         (temporal_pop),
-    .window_count         (window_count),
+    .window_full          (window_full),
     .window_pop           (window_pop),
     .write_load           (write_load),
     .write_address_even   (write_address_even),

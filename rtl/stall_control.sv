@@ -6,7 +6,7 @@ module stall_control #(
   input  logic            write_now,
   input  logic            write_soon,
   input  logic [2:0]      window_push,
-  input  logic [2:0][1:0] window_count,
+  input  logic [2:0]      window_full,
   input  logic            push_now,
   input  logic            push_soon,
   input  logic [2:0]      output_fill,
@@ -36,9 +36,7 @@ module stall_control #(
   assign write_next = stall_control ? write_now : write_soon;
   assign push_next = stall_control ? push_now : push_soon;
 
-  assign fields_ready = &{(window_count[0] != 2'd0) | window_push[0],
-                          (window_count[1] != 2'd0) | window_push[1],
-                          (window_count[2] != 2'd0) | window_push[2]};
+  assign fields_ready = &(window_full | window_push);
   assign output_full = (int'(output_fill) >= OUTPUT_DEPTH);
 
   assign stall_next = (write_next & ~fields_ready) | (push_next & output_full);
