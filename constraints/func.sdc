@@ -22,10 +22,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# the SRAM macros have a typical view only
+# the SRAM macros have a typical view only, so their delays spread by 10% and
+# their setup and hold checks grow by 10% on both sides
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
-set_timing_derate -early -cell_delay -cell_check 0.90 $sram_cells
-set_timing_derate -late -cell_delay -cell_check 1.10 $sram_cells
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_enable]
