@@ -78,18 +78,6 @@ module candidate_generator #(
   logic [7:0] slot_vx [1:7];
   logic [5:0] slot_vy [1:7];
 
-  always_comb begin
-    if (block_slot == 3'd0) begin
-      candidate_valid = 1'b1;
-      candidate_vx = '0;
-      candidate_vy = '0;
-    end else begin
-      candidate_valid = slot_valid[block_slot];
-      candidate_vx = slot_vx[block_slot];
-      candidate_vy = slot_vy[block_slot];
-    end
-  end
-
   // vector memory words c and c+1, read in the first two cycles of a block
   logic        reading;
   logic        capture;
@@ -239,10 +227,16 @@ module candidate_generator #(
     end
   end
 
+  logic [7:0] left_vx;
+  logic [5:0] left_vy;
+
+  assign left_vx = clamp_vx({winner_vx[7], winner_vx});
+  assign left_vy = clamp_vy(left_vy_converted, next_woven);
+
   always_ff @(posedge clk) begin
     if (winner_final) begin
-      slot_vx[2] <= clamp_vx({winner_vx[7], winner_vx});
-      slot_vy[2] <= clamp_vy(left_vy_converted, next_woven);
+      slot_vx[2] <= left_vx;
+      slot_vy[2] <= left_vy;
     end
   end
 
@@ -302,6 +296,33 @@ module candidate_generator #(
       slot_vy[3] <= clamp_vy(update0_vy, woven);
       slot_vx[4] <= clamp_vx(update1_vx);
       slot_vy[4] <= clamp_vy(update1_vy, woven);
+    end
+  end
+
+  // candidate of the next slot, registered so that the span arithmetic starts
+  // from a flop; in a run of blocks the previous block's winner arrives in the
+  // same cycle that loads the left candidate, so it is taken straight through
+  logic [2:0] next_slot;
+
+  assign next_slot = block_active ? block_slot + 3'd1 : 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate_vx <= '0;
+      candidate_vy <= '0;
+    end else if (next_slot == 3'd0) begin
+      candidate_valid <= 1'b1;
+      candidate_vx <= '0;
+      candidate_vy <= '0;
+    end else if ((next_slot == 3'd2) && winner_final) begin
+      candidate_valid <= ~finished_last_in_row;
+      candidate_vx <= left_vx;
+      candidate_vy <= left_vy;
+    end else begin
+      candidate_valid <= slot_valid[next_slot];
+      candidate_vx <= slot_vx[next_slot];
+      candidate_vy <= slot_vy[next_slot];
     end
   end
 

@@ -54,9 +54,9 @@ module selector #(
 
   assign head = record[record_read];
 
-  // the head record waits at least four cycles for its sums, so its penalty and
-  // the cost it must beat are registered ahead of stage 1; the running winner
-  // last changed three cycles before a candidate's sums arrive
+  // the head record waits four cycles for its sums and the running winner changes
+  // two cycles before them, so the penalty and the cost to beat are registered
+  // ahead of stage 1
   logic [2:0]  head_index;
   logic [1:0]  head_shift;
   logic [7:0]  head_penalty;

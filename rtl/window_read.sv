@@ -46,7 +46,7 @@ module window_read #(
   localparam int OFFSET_MAX = (LANES - 1) / 2;
   localparam int SHIFT_FREE = 25 - LANES;
 
-  // candidate terms, computed in the write cycle of each slot
+  // candidate terms, computed the cycle before a slot's write cycle
   logic        setup;
   logic [8:0]  lane_base;
   logic [7:0]  block_x;
