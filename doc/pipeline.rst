@@ -94,7 +94,7 @@ The last read of block c is in cycle 39 and the first read of the left candidate
      - block winner over the candidates
      - ``selector``
    * - 49
-     - next left candidate, converted to the next block's mode and clamped
+     - next slot's candidate: the left candidate, converted to the next block's mode and clamped
      - ``candidate_generator``
    * - 50
      - candidate terms: span start, lane shift, half-displacement start, first lines
@@ -104,6 +104,7 @@ The last read of block c is in cycle 39 and the first read of the left candidate
      - ``window_write``
 
 The loop is 12 cycles with 11 registers and the bank's own input register, so every cycle of the budget is used.
+``candidate_generator`` registers the candidate of the next slot every cycle, so the span arithmetic starts from a flop; in a run of blocks the winner arrives in the cycle that loads the left candidate and is taken straight through.
 The next block's mode is taken into the block-result context at cycle 35, so the conversion in cycle 48 does not depend on whether block c+1 has already started.
 The lane minimum uses the tie rule directly: for lanes i < j, lane i wins equal sums when i + j >= 2(h + s), with h the largest offset and s the lane shift.
 
