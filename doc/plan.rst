@@ -370,4 +370,22 @@ Sizing parameter
 ``LANES`` is odd, from 5 to 13.
 The throughput does not depend on it.
 Up to 9 lanes a span never needs the shift, and at 11 and 13 the shift of up to 3 pixels applies as given under Matching.
-The value is set from the first synthesis to the one nearest 50,000 cells.
+The value is set from the first synthesis to the one nearest the estimate of about 50,000 cells.
+The counts below are of all cells of the flat netlist from the flow's synthesis script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+   * - 5
+     - 63,020
+   * - 7
+     - 68,242
+   * - 9
+     - 72,186
+   * - 11
+     - 82,009
+
+Every count is above the estimate, so ``LANES`` is 5.
+The model generates every case at the same default (``DESIGN_LANES``), and the range cases at 5, 9 and 13 lanes cover the other values.

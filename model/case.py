@@ -1,6 +1,6 @@
 from pathlib import Path
 
-from .core import Core
+from .core import DESIGN_LANES, Core
 from .registers import Registers
 
 WRITE = 0x01
@@ -12,7 +12,7 @@ END = 0xFF
 
 class Case:
 
-    def __init__(self, name, lanes=9):
+    def __init__(self, name, lanes=DESIGN_LANES):
         self.name = name
         self.registers = Registers()
         self.core = Core(lanes)

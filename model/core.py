@@ -80,8 +80,11 @@ class Result:
     differences: tuple = (0, 0)
 
 
+DESIGN_LANES = 5
+
+
 class Core:
-    def __init__(self, lanes=9):
+    def __init__(self, lanes=DESIGN_LANES):
         if lanes % 2 == 0 or not 5 <= lanes <= 13:
             raise ModelError(f"LANES {lanes} is not odd in 5..13")
         self.lanes = lanes

@@ -10,6 +10,7 @@ if __package__ in (None, ""):
     __package__ = "model"
 
 from .case import Case
+from .core import DESIGN_LANES
 from .fetch import FetchEngine
 from .registers import (ID, CONTROL, STATUS, VECTOR_COUNT, PICTURE0, PICTURE1, PENALTY0,
                         PENALTY1, REPEAT_MAX, MOTION_MIN, FRAME_MAX)
@@ -142,7 +143,7 @@ def range_traffic(case):
                        lambda column, row: vectors[column, row])
 
 
-def range_case(name="range", lanes=9):
+def range_case(name="range", lanes=DESIGN_LANES):
     case = Case(name, lanes)
     case.write(PICTURE0, picture(16, 3, 2, 1))
     range_traffic(case)

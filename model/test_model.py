@@ -5,6 +5,7 @@ from model import (FIELD_PAIR, WOVEN, NO_LOCK, LOCK_22, LOCK_32, Case, CadenceDe
                    Core, FetchEngine, Registers, clamp, convert, field_differences,
                    find_lock, lane_shift, pack_vector)
 from model.cadence import SUM_MAX
+from model.core import DESIGN_LANES
 from model.fetch import patch
 from model.generate_cases import CASES, build, picture
 from model.registers import (ID, CONTROL, STATUS, PICTURE0, PENALTY0, PENALTY1,
@@ -14,7 +15,7 @@ from model.video import Film, Moving, Scene, Stripes, texture
 RESET_THRESHOLDS = (0x20, 0x100, 0x40)
 
 
-def run_pass(scene, n, direction=0, statistics=0, temporal=None, lanes=9, locks=None,
+def run_pass(scene, n, direction=0, statistics=0, temporal=None, lanes=DESIGN_LANES, locks=None,
              control=0, case=None):
     case = case or Case("test", lanes)
     case.write(PICTURE0, picture(scene.width, scene.height, 2, 1))

@@ -1,5 +1,5 @@
 module motion_estimator #(
-  parameter int LANES = 9,
+  parameter int LANES = 5,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   core_clk,
