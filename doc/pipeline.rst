@@ -144,6 +144,9 @@ A copy drives the enable of one ``clock_gate`` at the root of its region's gated
 
 ``core_clk`` reaches ``fetch_unpack``, ``stall_control``, ``vector_output`` and ``pass_through`` directly, and ``cfg_clk`` clocks ``control_registers``.
 
+Inside the south control region, each of the 32 region sum pairs of ``cadence_detector`` has its own clock gate (``g_region[r].u_clock_gate``), enabled by that region's write.
+The enable is decoded from the registered update valid and region, so it arrives early in the cycle.
+
 Two events can be refused.
 A block write cycle needs a beat for each of the three fields, and the block's vector word needs a free place in ``vector_output``.
 The sequencer gives each event as two registered flags, one for the edge that ends the current cycle (``write_now``, ``push_now``) and one for the edge after (``write_soon``, and the selector's ``winner_final``).

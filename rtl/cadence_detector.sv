@@ -1,5 +1,6 @@
 module cadence_detector (
   input  logic         clk,
+  input  logic         scan_enable,
   input  logic         reset,
   input  logic         pass_start,
   input  logic         pass_stream,
@@ -50,8 +51,8 @@ module cadence_detector (
 
   logic [1:0]  lock_code [2][32];
   logic [2:0]  lock_phase [2][32];
-  logic [22:0] region_d1 [32];
-  logic [22:0] region_d2 [32];
+  logic [32*23-1:0] region_d1;
+  logic [32*23-1:0] region_d2;
   logic [31:0] region_empty;
 
   logic        line_counted;
@@ -179,8 +180,8 @@ module cadence_detector (
     selected_d1 = '0;
     selected_d2 = '0;
     for (int r = 0; r < 32; r++) begin
-      selected_d1 = selected_d1 | (region_d1[r] & {23{sum_pick[r]}});
-      selected_d2 = selected_d2 | (region_d2[r] & {23{sum_pick[r]}});
+      selected_d1 = selected_d1 | (region_d1[23*r +: 23] & {23{sum_pick[r]}});
+      selected_d2 = selected_d2 | (region_d2[23*r +: 23] & {23{sum_pick[r]}});
     end
   end
 
@@ -199,12 +200,23 @@ module cadence_detector (
 
   assign sum_write = update_valid ? (32'd1 << update_region) : '0;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 32; r++) begin
-      if (sum_write[r]) begin
-        region_d1[r] <= update_total1[23] ? '1 : update_total1[22:0];
-        region_d2[r] <= update_total2[23] ? '1 : update_total2[22:0];
-      end
+  // region sum gates
+  // one clock gate per region, enabled by its write, because the kit has no enable flop
+  // and a hold mux on each of the 1,472 sum bits costs far more; the sums are flat vectors
+  // and not an array, which synthesis would take for a memory with 32 write clocks
+  for (genvar r = 0; r < 32; r++) begin : g_region
+    logic region_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (sum_write[r]),
+      .scan_enable (scan_enable),
+      .gated_clk   (region_clk)
+    );
+
+    always_ff @(posedge region_clk) begin
+      region_d1[23*r +: 23] <= update_total1[23] ? '1 : update_total1[22:0];
+      region_d2[23*r +: 23] <= update_total2[23] ? '1 : update_total2[22:0];
     end
   end
 

@@ -688,6 +688,7 @@ module motion_estimator #(
 
   cadence_detector u_cadence_detector (
     .clk                  (control_clock),
+    .scan_enable          (scan_enable),
     .reset                (core_reset),
     .pass_start           (pass_start),
     .pass_stream          (query_stream),
