@@ -144,8 +144,41 @@ A copy drives the enable of one ``clock_gate`` at the root of its region's gated
 
 ``core_clk`` reaches ``fetch_unpack``, ``stall_control``, ``vector_output`` and ``pass_through`` directly, and ``cfg_clk`` clocks ``control_registers``.
 
-Inside the south control region, each of the 32 region sum pairs of ``cadence_detector`` has its own clock gate (``g_region[r].u_clock_gate``), enabled by that region's write.
-The enable is decoded from the registered update valid and region, so it arrives early in the cycle.
+Wide registers that load rarely sit behind clock gates of their own, below the root gate of their region or on ``core_clk`` in ``fetch_unpack``.
+The kit has no enable flop, so each of these gates replaces a hold multiplexer on every bit.
+Each enable is decoded in a few gates from registers and the stall copies, and it settles early in the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - registers
+   * - ``u_cadence_detector.g_region[r].u_clock_gate`` (r = 0 to 31)
+     - south control
+     - write of region r
+     - the two sums of region r
+   * - ``u_fetch_unpack.g_entry[k].u_clock_gate`` (k = 0, 1)
+     - ``core_clk``
+     - ``ready`` and entry k next to be written
+     - input buffer entry k
+   * - ``u_fetch_unpack.g_current[k].u_clock_gate`` (k = 0 to 2)
+     - ``core_clk``
+     - block packet, store free, beat k + 1 at the head
+     - current block of field n, n-1 or n+1
+   * - ``u_fetch_unpack.u_temporal_clock_gate``
+     - ``core_clk``
+     - pass packet, and the temporal store free or popped
+     - temporal row beat
+   * - ``u_fetch_unpack.g_field[d].u_clock_gate`` (d = 0 to 2)
+     - ``core_clk``
+     - window store of field d free
+     - window beat of field d
+   * - ``u_sad_array.u_current_clock_gate``
+     - SAD array
+     - ``current_load``
+     - current block and partner
 
 Two events can be refused.
 A block write cycle needs a beat for each of the three fields, and the block's vector word needs a free place in ``vector_output``.

@@ -300,6 +300,7 @@ A stall cycle therefore takes one clock edge from every stallable register and f
 A stalled macro keeps its read data, which its read-data register takes on the first edge after the stall.
 The pass-through, the stall logic, the stream interface registers and the ``cfg_clk`` domain are on free-running branches.
 The vector memories and the cadence history are also gated by their access enables.
+Below the roots, the cadence region sums, the staging buffer's wide stores and the SAD array's current block have clock gates of their own, enabled by their loads.
 There is no multicycle or false path on the stall or broadcast nets.
 
 Clocks and resets

@@ -1,5 +1,6 @@
 module fetch_unpack (
   input  logic              clk,
+  input  logic              scan_enable,
   input  logic              reset,
   input  logic [255:0]      fetch_tdata,
   input  logic              fetch_tvalid,
@@ -35,7 +36,7 @@ module fetch_unpack (
 
   // input buffer; both entries load from the port, and the ready register
   // leaves room for the beat that may arrive while it falls
-  logic [257:0] entry [2];
+  logic [2*258-1:0] entry;
   logic         entry_write;
   logic         entry_read;
   logic [1:0]   entry_count;
@@ -46,9 +47,25 @@ module fetch_unpack (
   assign fetch_tready = ready & ~reset;
   assign arrive = fetch_tvalid & fetch_tready;
 
-  always_ff @(posedge clk) begin
-    if (ready) begin
-      entry[entry_write] <= {fetch_tuser, fetch_tlast, fetch_tdata};
+  // input buffer gates; the entries are one flat vector and not an array, which
+  // synthesis would take for a memory with two write clocks
+  logic [1:0] entry_load;
+
+  assign entry_load[0] = ready & ~entry_write;
+  assign entry_load[1] = ready & entry_write;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_load[k]),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[258*k +: 258] <= {fetch_tuser, fetch_tlast, fetch_tdata};
     end
   end
 
@@ -77,7 +94,7 @@ module fetch_unpack (
   logic [3:0]   head_kind;
 
   assign head_valid = (entry_count != 2'd0);
-  assign {head_user, head_last, head_data} = entry[entry_read];
+  assign {head_user, head_last, head_data} = entry[258*entry_read +: 258];
   assign head_kind = head_data[3:0];
 
   // packet parser; after a core reset every beat is dropped until a pass header,
@@ -196,21 +213,35 @@ module fetch_unpack (
   // wide stores load from the head whenever their slot is free, from registered
   // conditions only; a beat that does not move is overwritten by the one that does
 
-  // current blocks of the next block packet
-  logic current_open;
+  // current block gates
+  logic       current_open;
+  logic [2:0] current_load;
+  logic [2:0] current_clk;
 
   assign current_open = (packet_kind == 2'd3) && !current_full;
+  assign current_load[0] = current_open && (beat_index == 9'd1);
+  assign current_load[1] = current_open && (beat_index == 9'd2);
+  assign current_load[2] = current_open && (beat_index == 9'd3);
 
-  always_ff @(posedge clk) begin
-    if (current_open && (beat_index == 9'd1)) begin
-      block_current <= head_data;
-    end
-    if (current_open && (beat_index == 9'd2)) begin
-      block_previous <= head_data;
-    end
-    if (current_open && (beat_index == 9'd3)) begin
-      block_following <= head_data;
-    end
+  for (genvar k = 0; k < 3; k++) begin : g_current
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (current_load[k]),
+      .scan_enable (scan_enable),
+      .gated_clk   (current_clk[k])
+    );
+  end
+
+  always_ff @(posedge current_clk[0]) begin
+    block_current <= head_data;
+  end
+
+  always_ff @(posedge current_clk[1]) begin
+    block_previous <= head_data;
+  end
+
+  always_ff @(posedge current_clk[2]) begin
+    block_following <= head_data;
   end
 
   always_ff @(posedge clk) begin
@@ -223,11 +254,21 @@ module fetch_unpack (
     end
   end
 
-  // temporal row of a pass packet, one beat at a time
-  always_ff @(posedge clk) begin
-    if ((packet_kind == 2'd1) && (!temporal_valid || temporal_pop)) begin
-      temporal_data <= head_data;
-    end
+  // temporal row gate
+  logic temporal_load;
+  logic temporal_clk;
+
+  assign temporal_load = (packet_kind == 2'd1) && (!temporal_valid || temporal_pop);
+
+  clock_gate u_temporal_clock_gate (
+    .clk         (clk),
+    .enable      (temporal_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (temporal_clk)
+  );
+
+  always_ff @(posedge temporal_clk) begin
+    temporal_data <= head_data;
   end
 
   always_ff @(posedge clk) begin
@@ -243,12 +284,20 @@ module fetch_unpack (
   // window beats, one for each field; a field's beats are at least three
   // cycles apart in a refill and five in a block, so one place keeps the rate
   for (genvar d = 0; d < 3; d++) begin : g_field
+    logic window_clk;
+
     assign window_push[d] = move & to_window & (field == 2'(d));
 
-    always_ff @(posedge clk) begin
-      if (!window_full[d]) begin
-        window_data[d] <= head_data;
-      end
+    // window beat gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (~window_full[d]),
+      .scan_enable (scan_enable),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window_data[d] <= head_data;
     end
 
     always_ff @(posedge clk) begin

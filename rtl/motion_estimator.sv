@@ -147,6 +147,7 @@ module motion_estimator #(
 
   fetch_unpack u_fetch_unpack (
     .clk             (core_clk),
+    .scan_enable     (scan_enable),
     .reset           (core_reset),
     .fetch_tdata     (fetch_tdata),
     .fetch_tvalid    (fetch_tvalid),
@@ -575,6 +576,7 @@ module motion_estimator #(
     .LANES (LANES)
   ) u_sad_array (
     .clk             (array_clock),
+    .scan_enable     (scan_enable),
     .reset           (core_reset),
     .current_load    (current_load),
     .load_current    (block_current),

@@ -2,6 +2,7 @@ module sad_array #(
   parameter int LANES = 9
 ) (
   input  logic                        clk,
+  input  logic                        scan_enable,
   input  logic                        reset,
   input  logic                        current_load,
   input  logic [255:0]                load_current,
@@ -29,12 +30,19 @@ module sad_array #(
   logic [3:0]   done_delay;
   logic [(7+LANES)*8-1:0] span_other;
 
-  // current block and its partner, held for the whole block
-  always_ff @(posedge clk) begin
-    if (current_load) begin
-      block_current <= load_current;
-      block_partner <= load_partner;
-    end
+  // current block gate
+  logic current_clk;
+
+  clock_gate u_current_clock_gate (
+    .clk         (clk),
+    .enable      (current_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    block_current <= load_current;
+    block_partner <= load_partner;
   end
 
   // broadcast rows, registered with the aligned spans
