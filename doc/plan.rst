@@ -389,4 +389,5 @@ The counts below are of all cells of the flat netlist from the flow's synthesis 
      - 82,009
 
 Every count is above the estimate, so ``LANES`` is 5.
+At 5 lanes the present RTL synthesizes to 57,920 cells without the clock gates of the cadence sums and the staging stores and to 48,366 with them.
 The model generates every case at the same default (``DESIGN_LANES``), and the range cases at 5, 9 and 13 lanes cover the other values.
