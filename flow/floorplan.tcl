@@ -81,7 +81,7 @@ proc master_size {name} {
 }
 
 # window banks: three mirrored pairs flush with the north edge, pins facing the pair's channel
-set banks [find_macros fakeram_256x128 *window_bank*/u_ram 6]
+set banks [find_macros fakeram_256x128 *window_bank*.u_ram 6]
 lassign [master_size fakeram_256x128] bank_width bank_height
 set pair_width [expr {2 * $bank_width + $::env(BANK_CHANNEL)}]
 set pair_gap [expr {($core_width - 3 * $pair_width) / 4}]
@@ -98,14 +98,14 @@ for {set pair 0} {$pair < 3} {incr pair} {
 }
 
 # vector memories side by side at the south-west corner, pins facing each other
-set vector_memories [find_macros fakeram_256x64 *vector_memory*/u_ram 2]
+set vector_memories [find_macros fakeram_256x64 *vector_memory*.u_ram 2]
 lassign [master_size fakeram_256x64] vector_width vector_height
 place_sram [lindex $vector_memories 0] $core_x0 $core_y0 MY
 place_sram [lindex $vector_memories 1] [expr {$core_x0 + $vector_width + $::env(VECTOR_CHANNEL)}] $core_y0 R0
 set south_west_end [expr {$core_x0 + 2 * $vector_width + $::env(VECTOR_CHANNEL)}]
 
 # cadence history at the south-east corner, pins toward the centre
-set history [find_macros fakeram7_64x256 *cadence_history*/u_ram 1]
+set history [find_macros fakeram7_64x256 *cadence_history*.u_ram 1]
 lassign [master_size fakeram7_64x256] history_width history_height
 place_sram $history [expr {$core_x1 - $history_width}] $core_y0 R0
 set south_east_end [expr {$core_x1 - $history_width}]

@@ -1,7 +1,7 @@
 # synthesis
 export SYNTH_VT ?= LVT RVT
 export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-export SYNTH_PARAMETERS ?= LANES=9 SCAN_CHAINS=16
+export SYNTH_PARAMETERS ?=
 
 # floorplan
 export CORE_UTILIZATION ?= 0.53
@@ -15,13 +15,14 @@ export TAP_DISTANCE ?= 25
 
 # scan
 export SCAN_CELL ?= SDFHx1
-export SCAN_EXCLUDE ?= u_core_reset_sync/* u_cfg_reset_sync/*
+export SCAN_EXCLUDE ?= u_core_reset_sync.* u_cfg_reset_sync.*
 export SCAN_CHAINS ?= 16
 export SCAN_BAND ?= 10
 
 # power grid
+export PDN_M5_PITCH ?= 2.7
 export PDN_M7_PITCH ?= 10.8
-export PDN_TOP_PITCH ?= 21.6
+export PDN_TOP_PITCH ?= 10.8
 export PDN_POWER_MW ?= 75
 
 # placement

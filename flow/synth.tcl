@@ -84,7 +84,14 @@ hilomap -hicell TIEHIx1_ASAP7_75t_$primary_vt H -locell TIELOx1_ASAP7_75t_$prima
 insbuf -buf BUFx2_ASAP7_75t_$primary_vt A Y
 check -assert -mapped
 
-# reports and netlist
+# reports by module
 tee -o $build/reports/synth_stat.txt stat {*}$lib_args -top $top
 tee -o $build/reports/synth_cells.txt stat {*}$cell_lib_args -top $top
+
+# the netlist goes out flat because OpenROAD's partial hierarchy crashed repair_design
+# after the odb edits of scan; cell names keep their module path with . as the separator
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

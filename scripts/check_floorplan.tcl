@@ -110,9 +110,9 @@ verdict utilization $problems
 # macros: positions, orientations and pin edges
 set problems {}
 set tolerance [expr {round(0.05 * $dbu)}]
-set banks [find_macros fakeram_256x128 *window_bank*/u_ram]
-set vector_memories [find_macros fakeram_256x64 *vector_memory*/u_ram]
-set history [find_macros fakeram7_64x256 *cadence_history*/u_ram]
+set banks [find_macros fakeram_256x128 *window_bank*.u_ram]
+set vector_memories [find_macros fakeram_256x64 *vector_memory*.u_ram]
+set history [find_macros fakeram7_64x256 *cadence_history*.u_ram]
 if {[llength $banks] != 6 || [llength $vector_memories] != 2 || [llength $history] != 1} {
   lappend problems "found [llength $banks] window banks, [llength $vector_memories] vector memories, [llength $history] cadence histories"
 } else {
