@@ -19,11 +19,12 @@ endif
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ir-estimate check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: synth floorplan pdn global place congestion ir-estimate check-floorplan check-floorplan-bad clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
+global: $(BUILD_DIR)/4_1_global.odb
 place: $(BUILD_DIR)/4_place.odb
 
 # content stamps: a stage's .hash file is rewritten only when the sha256 of its
@@ -59,28 +60,42 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.hash
 	$(call run,2_floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
 # power grid
-PDN_SETTINGS := SYNTH_VT MACRO_HALO PDN_M7_PITCH PDN_TOP_PITCH
+PDN_SETTINGS := SYNTH_VT MACRO_HALO PDN_M5_PITCH PDN_M7_PITCH PDN_TOP_PITCH
 $(BUILD_DIR)/pdn.hash: FORCE
 	$(call stamp,flow/pdn.tcl flow/views.tcl flow/platform.tcl,$(PDN_SETTINGS))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pdn.hash
 	$(call run,3_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-# placement and scan chains
-PLACE_SETTINGS := SYNTH_VT SYNTH_DONT_USE PLACE_DENSITY SCAN_CELL SCAN_CHAINS SCAN_BAND
-$(BUILD_DIR)/place.hash: FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc,$(PLACE_SETTINGS))
+# global placement and scan chains
+GLOBAL_SETTINGS := SYNTH_VT SYNTH_DONT_USE PLACE_DENSITY SCAN_CELL SCAN_CHAINS SCAN_BAND
+$(BUILD_DIR)/global.hash: FORCE
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc,$(GLOBAL_SETTINGS))
 
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.hash
+$(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/global.hash
+	$(call run,4_1_global,$(OPENROAD) -no_init -exit flow/global_place.tcl)
+
+# repair and detailed placement
+PLACE_SETTINGS := SYNTH_VT SYNTH_DONT_USE
+$(BUILD_DIR)/place.hash: FORCE
+	$(call stamp,flow/place.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc,$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_1_global.odb $(BUILD_DIR)/place.hash
 	$(call run,4_place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
+# reports and checks on whatever placed database is there; they never remake it
+# congestion estimate by a global route that is not kept
+congestion: | $(BUILD_DIR)/4_place.odb
+	$(call run,congestion,$(OPENROAD) -no_init -exit flow/congestion.tcl)
+	@grep -E 'Total|^M[0-9]' $(BUILD_DIR)/reports/place_congestion.txt | tail -12
+
 # static drop on the placed database, scaled to the grid's sizing power
-ir-estimate: $(BUILD_DIR)/4_place.odb
+ir-estimate: | $(BUILD_DIR)/4_place.odb
 	$(call run,ir_estimate,$(OPENROAD) -no_init -exit flow/ir_estimate.tcl)
 	@cat $(BUILD_DIR)/reports/ir_estimate.txt
 
 # floorplan and scan targets on the placed database
-check-floorplan: $(BUILD_DIR)/4_place.odb
+check-floorplan: | $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/logs
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|  |core|chain|[0-9]+ passed)'; \
 	exit $${PIPESTATUS[0]}
@@ -88,16 +103,16 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 # the same check on a copy of the placed database with window bank 0 turned from MY to R0,
 # which it must reject
 ROTATED_DB := $(BUILD_DIR)/bad/rotated_bank.odb
-check-floorplan-bad: $(BUILD_DIR)/4_place.odb
+check-floorplan-bad: | $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/bad $(BUILD_DIR)/logs
 	@printf '%s\n' 'read_db $(BUILD_DIR)/4_place.odb' \
-	  'set bank [[ord::get_db_block] findInst u_window_bank_0/u_ram]' \
+	  'set bank [[ord::get_db_block] findInst u_window_bank_0.u_ram]' \
 	  '$$bank setPlacementStatus PLACED' '$$bank setOrient R0' '$$bank setPlacementStatus LOCKED' \
 	  'write_db $(ROTATED_DB)' | $(OPENROAD) -no_init -exit > $(BUILD_DIR)/logs/rotate_bank.log 2>&1
 	@if CHECK_DB=$(ROTATED_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a database with a rotated bank"; exit 1; fi
 	@grep -E '^(FAIL|  u_window|[0-9]+ passed)' $(BUILD_DIR)/logs/check_floorplan_bad.log
-	@grep -q 'u_window_bank_0/u_ram is R0, planned MY' $(BUILD_DIR)/logs/check_floorplan_bad.log || \
+	@grep -q 'u_window_bank_0.u_ram is R0, planned MY' $(BUILD_DIR)/logs/check_floorplan_bad.log || \
 	  { echo "check_floorplan failed, but not on the rotated bank"; exit 1; }
 	@echo "check_floorplan rejected the rotated bank, as it must"
 

@@ -1,17 +1,11 @@
 source flow/views.tcl
-read_db $build/3_pdn.odb
+read_db $build/4_1_global.odb
 read_sdc constraints/func.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
-
-# global placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
-# scan chains by location
-source flow/scan_stitch.tcl
 
 # electrical repair; repair_design skips a net under case analysis, so the scan enable
 # is freed while its buffer tree is built
@@ -33,8 +27,8 @@ set reports $build/reports
 tee -quiet -file $reports/place_timing.txt {report_worst_slack -max -digits 1}
 tee -quiet -append -file $reports/place_timing.txt {report_tns -digits 1}
 tee -quiet -append -file $reports/place_timing.txt {report_worst_slack -min -digits 1}
-tee -quiet -append -file $reports/place_timing.txt {report_checks -path_delay max -group_path_count 40 -format end -digits 1}
-tee -quiet -file $reports/place_paths.txt {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+tee -quiet -append -file $reports/place_timing.txt {report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -digits 1}
+tee -quiet -file $reports/place_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
 tee -quiet -file $reports/place_area.txt {report_design_area}
 tee -quiet -file $reports/place_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 foreach file {place_timing place_area} {
@@ -42,9 +36,3 @@ foreach file {place_timing place_area} {
   puts [read $channel]
   close $channel
 }
-
-# congestion estimate by a global route that is not kept
-tee -quiet -file $reports/place_congestion.txt {global_route -allow_congestion -congestion_iterations 20}
-set channel [open $reports/place_congestion.txt]
-puts [read $channel]
-close $channel
