@@ -1,13 +1,20 @@
 include = "signoff/motion_estimator.limits.toml"
 design = "design.json"
 
+# detailed checks of a 60,000-cell block outlast the stock time-outs
+patience = 3
+
 # cfg_clk is divided from core_clk outside the block with a fixed phase
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the flow's build folder; -D build=... judges another run of the flow
+[vars]
+build = "build/motion_estimator"
+
 [files]
-synth = "build/motion_estimator/1_synth.v"
-odb = "build/motion_estimator/6_final.odb"
-gds = "build/motion_estimator/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # modes
 [[mode]]

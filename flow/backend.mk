@@ -1,0 +1,84 @@
+# clock tree
+export CTS_BUFFERS ?= x12f x8 x4
+export CLOCK_BALANCE_STEP ?= 12
+export SRAM_LEAD_MAX ?= 85
+export SRAM_LEAD_TARGET ?= 70
+export SRAM_DELAY_STEP ?= 25
+export SETUP_MARGIN ?= 10
+export HOLD_MARGIN ?= 15
+
+# routing
+export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_THREADS ?= 8
+
+PYTHON_EXE ?= python3
+SIGNOFF_OUT ?= build/signoff
+
+.DEFAULT_GOAL := gds
+.PHONY: cts grt route final gds views signoff
+
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+# clock tree, its SRAM and cfg_clk balance, and repair at both corners
+CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP SETUP_MARGIN HOLD_MARGIN
+$(BUILD_DIR)/cts.hash: FORCE
+	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.hash
+	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+# global route and repair on its parasitics
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+$(BUILD_DIR)/grt.hash: FORCE
+	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.hash
+	$(call run,6_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
+
+# detailed route
+ROUTE_SETTINGS := SYNTH_VT TOP_SIGNAL_LAYER
+$(BUILD_DIR)/route.hash: FORCE
+	$(call stamp,flow/route.tcl flow/corners.tcl flow/platform.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
+	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
+
+# fill, supplies, database, DEF and GDS
+FINISH_SETTINGS := SYNTH_VT
+$(BUILD_DIR)/finish.hash: FORCE
+	$(call stamp,flow/finish.tcl flow/stream_gds.py flow/platform.tcl,$(FINISH_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/finish.hash
+	$(call run,6_final,$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call run,6_gds,$(PYTHON_EXE) flow/stream_gds.py)
+
+# hand-off views, one openroad session for each corner's Liberty
+VIEWS_DIR := $(BUILD_DIR)/views
+views: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/motion_estimator.gds
+	$(call run,views,$(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,views_ss,env VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/handoff_liberty.tcl)
+	$(call run,views_ff,env VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/handoff_liberty.tcl)
+	@ls -l $(VIEWS_DIR)
+
+# every result from a clean build folder, the whole sign-off run and the project's own checks
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) gds
+	signoff run signoff/motion_estimator.toml --out $(SIGNOFF_OUT); \
+	verdict=$$?; \
+	python3 scripts/vt_share.py $(BUILD_DIR)/1_synth.v && \
+	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v && \
+	$(MAKE) check-floorplan check-floorplan-bad && \
+	scripts/fourstate.sh && scripts/fourstate.sh --self-test && \
+	scripts/lanes.sh && scripts/lanes.sh --self-test && \
+	exit $$verdict

@@ -1,0 +1,35 @@
+source flow/corners.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
+
+# global route; no overflow is allowed past this point
+set reports $build/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_timing $reports/grt_pre_repair.txt
+
+# repair on the routes' parasitics, then the moved cells routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
+set_case_analysis 0 [get_ports scan_enable]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+write_db $build/6_grt.odb
+
+estimate_parasitics -global_routing
+report_corner_timing $reports/grt_timing.txt
+tee -quiet -file $reports/grt_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
+tee -quiet -append -file $reports/grt_paths.txt {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast}
+tee -quiet -file $reports/grt_area.txt {report_design_area}
+puts [exec cat $reports/grt_timing.txt $reports/grt_area.txt]
