@@ -118,3 +118,6 @@ check-floorplan-bad: | $(BUILD_DIR)/4_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# clock tree, routing, finishing, views and sign-off
+include flow/backend.mk

@@ -1,16 +1,3 @@
-# clock tree
-export CTS_BUFFERS ?= x12f x8 x4
-export CLOCK_BALANCE_STEP ?= 12
-export SRAM_LEAD_MAX ?= 85
-export SRAM_LEAD_TARGET ?= 70
-export SRAM_DELAY_STEP ?= 25
-export SETUP_MARGIN ?= 10
-export HOLD_MARGIN ?= 15
-
-# routing
-export ROUTE_ADJUSTMENT ?= 0.25
-export ROUTE_THREADS ?= 8
-
 PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff
 
