@@ -10,16 +10,24 @@ route: $(BUILD_DIR)/7_route.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-# clock tree, its SRAM and cfg_clk balance, and repair at both corners
-CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP SETUP_MARGIN HOLD_MARGIN
-$(BUILD_DIR)/cts.hash: FORCE
-	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
+# clock tree with its SRAM, gate and cfg_clk balance
+TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP GATE_LAG_MAX GATE_SIZES
+$(BUILD_DIR)/tree.hash: FORCE
+	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(TREE_SETTINGS))
 
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.hash
-	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+$(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
+	$(call run,5_1_tree,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+# repair at both corners on the built tree
+CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_ITERATIONS
+$(BUILD_DIR)/cts.hash: FORCE
+	$(call stamp,flow/cts_repair.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
+	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 # global route and repair on its parasitics
-GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_HOLD_ITERATIONS
 $(BUILD_DIR)/grt.hash: FORCE
 	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
 

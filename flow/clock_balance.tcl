@@ -1,31 +1,6 @@
-# late arrivals of the rising clock edge, worst corner (ps)
-proc clock_arrivals {clock} {
-  lmap pin [all_registers -clock_pins -clock $clock] { get_property $pin arrival_max_rise }
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source flow/clock_report.tcl
 
 set balance_buffer BUFx4_ASAP7_75t_$primary_vt
-
-# SRAM lead on the registers that drive and take its pins
-proc sram_lead {inst_name} {
-  set registers {}
-  set inputs [get_pins -filter "direction == input" $inst_name/*]
-  set outputs [get_pins -filter "direction == output" $inst_name/*]
-  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
-                  [get_fanout -from $outputs -endpoints_only -only_cells]] {
-    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      lappend registers [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
-    }
-  }
-  set macro [get_property [get_pins $inst_name/clk] arrival_max_rise]
-  if {![llength $registers]} {
-    return [list 0.0 0 $macro]
-  }
-  return [list [expr {[mean $registers] - $macro}] [llength $registers] $macro]
-}
 
 # SRAM clocks: a buffer of its own in front of each clock pin, because the pin's load on the
 # gate's output slowed the whole subtree; then a chain of delay buffers brings each SRAM
@@ -60,6 +35,31 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# clock gates: the kit's ICGx1 of the RTL drives the wire to its subtree's root with a slow
+# edge, which made the large field subtrees lag the rest of core_clk by over 100 ps; a gate
+# that lags by more than the tolerance is upsized, one drive step a round
+set core_mean [mean [clock_arrivals core_clk]]
+foreach size $::env(GATE_SIZES) {
+  set resized 0
+  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+    set times [gate_arrivals $gate]
+    if {![llength $times]} {
+      continue
+    }
+    set lag [expr {[mean $times] - $core_mean}]
+    if {$lag > $::env(GATE_LAG_MAX)} {
+      puts [format "clock gate: %s lags by %.1f ps, now ICG%s" [get_full_name $gate] $lag $size]
+      replace_cell $gate ICG${size}_ASAP7_75t_$primary_vt
+      incr resized
+    }
+  }
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+  set core_mean [mean [clock_arrivals core_clk]]
+}
+
 # cfg_clk: a chain of delay buffers at its root, sized from the delay of the first one,
 # until its registers' mean arrival, less the late source latency of the SDC, comes
 # within one step of core_clk's
@@ -77,7 +77,6 @@ proc delay_cfg_clk {count} {
 }
 
 set cfg_clk_delays 0
-set core_mean [mean [clock_arrivals core_clk]]
 set cfg_mean [cfg_clk_mean]
 set step 20.0
 for {set round 0} {$round < 4} {incr round} {
@@ -90,31 +89,4 @@ for {set round 0} {$round < 4} {incr round} {
   set previous $cfg_mean
   set cfg_mean [cfg_clk_mean]
   set step [expr {max(5.0, ($cfg_mean - $previous) / $count)}]
-}
-
-proc report_clock_latencies {file} {
-  set out [open $file w]
-  foreach clock {core_clk cfg_clk} {
-    set times [clock_arrivals $clock]
-    puts $out [format "%s: %d registers, late arrival mean %.1f min %.1f max %.1f ps" $clock [llength $times] \
-      [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set times {}
-    foreach cell [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -only_cells] {
-      set pin [get_pins -quiet [get_full_name $cell]/CLK]
-      if {[llength $pin] && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-        lappend times [get_property $pin arrival_max_rise]
-      }
-    }
-    if {[llength $times]} {
-      puts $out [format "%s: %d registers, mean %.1f min %.1f max %.1f ps" [get_full_name $gate] [llength $times] \
-        [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
-  }
-  foreach name [lsort [dict keys $::sram_clocks]] {
-    lassign [sram_lead $name] lead count macro
-    puts $out [format "%s: clock pin %.1f ps, %.1f ps ahead of its %d registers" $name $macro $lead $count]
-  }
-  close $out
 }

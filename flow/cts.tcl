@@ -37,30 +37,3 @@ estimate_parasitics -placement
 source flow/clock_balance.tcl
 report_clock_latencies $build/reports/cts_latency_tree.txt
 write_db $build/5_1_tree.odb
-
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-estimate_parasitics -placement
-report_corner_timing $build/reports/cts_pre_repair.txt
-report_clock_latencies $build/reports/cts_latency.txt
-
-# setup at both corners in func mode, then hold with the scan enable free so that the
-# shift paths are repaired too
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
-set_case_analysis 0 [get_ports scan_enable]
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-write_db $build/5_cts.odb
-
-estimate_parasitics -placement
-report_corner_timing $build/reports/cts_timing.txt
-tee -quiet -file $build/reports/cts_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
-tee -quiet -append -file $build/reports/cts_paths.txt {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast}
-report_clock_latencies $build/reports/cts_latency.txt
-tee -quiet -file $build/reports/cts_area.txt {report_design_area}
-puts [exec cat $build/reports/cts_timing.txt $build/reports/cts_area.txt]

@@ -20,7 +20,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
 unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 \
+  -max_iterations $::env(GRT_HOLD_ITERATIONS) -verbose
 set_case_analysis 0 [get_ports scan_enable]
 detailed_placement
 check_placement -verbose

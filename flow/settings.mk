@@ -12,6 +12,8 @@ export VECTOR_CHANNEL ?= 10
 export PASS_COLUMN_MIN ?= 8
 export MACRO_HALO ?= 2
 export TAP_DISTANCE ?= 25
+export PASS_STAGE_WEST ?= u_pass_through.first_stage*
+export PASS_STAGE_EAST ?= u_pass_through.data_out*
 
 # scan
 export SCAN_CELL ?= SDFHx1
@@ -38,9 +40,13 @@ export CLOCK_BALANCE_STEP ?= 12
 export SRAM_LEAD_MAX ?= 85
 export SRAM_LEAD_TARGET ?= 70
 export SRAM_DELAY_STEP ?= 25
+export GATE_LAG_MAX ?= 30
+export GATE_SIZES ?= x2 x4 x8DC
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
+export HOLD_ITERATIONS ?= 1500
 
 # routing
 export ROUTE_ADJUSTMENT ?= 0.25
+export GRT_HOLD_ITERATIONS ?= 300
 export ROUTE_THREADS ?= 8

@@ -29,13 +29,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 # supply straps above M6 hide the signal wiring, so they are left out of the picture
-for layer in view.each_layer():
-    name = layer.source
-    if any(name.startswith(f"{number}/") for number in ("80", "85", "90", "95", "235")):
+iterator = view.begin_layers()
+while not iterator.at_end():
+    layer = iterator.current().dup()
+    if any(layer.source.startswith(f"{number}/") for number in ("80", "85", "90", "95", "235")):
         layer.visible = False
+    else:
+        layer.dither_pattern = 0
+    view.set_layer_properties(iterator, layer)
+    iterator.next()
 
 view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
 view.save_image(target, width, height)
 print(f"wrote {target} ({width} x {height})")

@@ -1,0 +1,4 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,grt_overflow,drc,cell_area_um2,utilization_pct,note
+place_five_lanes,21d6e64,place,55.8,0,-110.4,,,19229,56,placed database of the five-lane netlist with 49 clock gates (ideal clocks)
+cts_sram_direct,ddc9aec,cts (before repair),-412.3,-156010,-479.0,,,,,SRAM clock pins straight on the gate outputs (record 001)
+cts_sram_buffered,ddc9aec,cts (repair stopped),10.1,0,-150.5,,,,,own buffer per SRAM; hold repair stalled on the lagging field subtrees (record 002)
