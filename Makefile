@@ -52,7 +52,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 
 # floorplan, taps, pins and scan flops
 FLOORPLAN_SETTINGS := SYNTH_VT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BANK_CHANNEL VECTOR_CHANNEL \
-  PASS_COLUMN_MIN MACRO_HALO TAP_DISTANCE SCAN_CELL SCAN_EXCLUDE
+  PASS_COLUMN_MIN PASS_STAGE_WEST PASS_STAGE_EAST MACRO_HALO TAP_DISTANCE SCAN_CELL SCAN_EXCLUDE
 $(BUILD_DIR)/floorplan.hash: FORCE
 	$(call stamp,flow/floorplan.tcl flow/views.tcl flow/platform.tcl,$(FLOORPLAN_SETTINGS))
 
@@ -121,3 +121,8 @@ clean-flow:
 
 # clock tree, routing, finishing, views and sign-off
 include flow/backend.mk
+
+# the checks of every landing (the README's test command)
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -187,6 +187,33 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to $::env(SCAN_CELL), $kept left out"
 
+# pass-through columns level with the banks: stage 1 beside the west edge and stage 2
+# beside the east edge, so that the crossing between them runs over the banks; the
+# regions are inclusive, so other cells may use the space that the stages leave
+proc pass_column {name pattern x0 x1} {
+  global block dbu bank_y core_y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($bank_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no instance matches $pattern"
+  }
+  puts "$name: $count cells"
+}
+set west_bank [[$block findInst [lindex $banks 0]] getBBox]
+set east_bank [[$block findInst [lindex $banks end]] getBBox]
+pass_column pass_west $::env(PASS_STAGE_WEST) $core_x0 [expr {double([$west_bank xMin]) / $dbu - $::env(MACRO_HALO)}]
+pass_column pass_east $::env(PASS_STAGE_EAST) [expr {double([$east_bank xMax]) / $dbu + $::env(MACRO_HALO)}] $core_x1
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

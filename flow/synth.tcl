@@ -89,7 +89,9 @@ tee -o $build/reports/synth_stat.txt stat {*}$lib_args -top $top
 tee -o $build/reports/synth_cells.txt stat {*}$cell_lib_args -top $top
 
 # the netlist goes out flat because OpenROAD's partial hierarchy crashed repair_design
-# after the odb edits of scan; cell names keep their module path with . as the separator
+# after the odb edits of scan; cells are named first, so that every one keeps its module
+# path with . as the separator
+yosys rename -enumerate t:*
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge

@@ -165,6 +165,30 @@ if {[llength $banks] != 6 || [llength $vector_memories] != 2 || [llength $histor
 }
 verdict macros $problems
 
+# pass-through stages in their columns beside the banks
+set problems {}
+set west_edge [[[lindex $banks 0] getBBox] xMin]
+set east_edge [[[lindex $banks end] getBBox] xMax]
+set bank_bottom [[[lindex $banks 0] getBBox] yMin]
+foreach {pattern side} [list $::env(PASS_STAGE_WEST) west $::env(PASS_STAGE_EAST) east] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    if {($side eq "west" && [$box xMax] > $west_edge) || ($side eq "east" && [$box xMin] < $east_edge)
+        || [$box yMin] < $bank_bottom} {
+      lappend problems "[$inst getName] lies outside the $side column"
+    }
+  }
+  if {!$count} {
+    lappend problems "no cell matches $pattern"
+  }
+}
+verdict pass_through $problems
+
 # keep-outs: no row and no standard cell within the halo of a macro
 set problems {}
 set halo [expr {round($::env(MACRO_HALO) * $dbu) - 1}]
