@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift check of a motion_estimator netlist written by OpenROAD.
-
-  scan_shift.py prepare NETLIST WORK [--cut CHAIN] [--cfg-divide N]
-  scan_shift.py judge WORK
-"""
 import argparse
 import json
-import random
 import re
 import sys
 from pathlib import Path
@@ -85,7 +79,6 @@ class Netlist:
         return root
 
     def trace(self, chain):
-        """Walk back from scan_out[chain] to scan_in[chain] through flops, buffers and inverters."""
         target = f"scan_in[{chain}]"
         net = self.resolve(f"scan_out[{chain}]")
         flops = []
@@ -94,6 +87,8 @@ class Netlist:
         while True:
             if net == target:
                 return {"flops": flops[::-1], "inversions": inversions, "end": None}
+            if re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", net):
+                return {"flops": flops[::-1], "inversions": inversions, "end": f"constant {net}"}
             if net not in self.driver:
                 return {"flops": flops[::-1], "inversions": inversions, "end": f"undriven net {net}"}
             inst, pin = self.driver[net]

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Shift simulation through every scan chain of a motion_estimator database.
-#   scripts/scan_shift.sh [DATABASE] [--cfg-divide N]
-#   scripts/scan_shift.sh --self-test [DATABASE]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +15,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-build=${SCAN_SHIFT_BUILD:-build/ownchecks/scan_shift}
+build=${SCAN_SHIFT_BUILD:-build/ownchecks/scan_shift}/$mode
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 libraries=$flow_home/platforms/asap7/lib/NLDM
 start=$SECONDS
