@@ -19,7 +19,7 @@ $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 	$(call run,5_1_tree,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
 # repair at both corners on the built tree
-CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_ITERATIONS
+CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
 $(BUILD_DIR)/cts.hash: FORCE
 	$(call stamp,flow/cts_repair.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
 
@@ -27,7 +27,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 # global route and repair on its parasitics
-GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN GRT_HOLD_ITERATIONS
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
 $(BUILD_DIR)/grt.hash: FORCE
 	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
 
@@ -35,7 +35,7 @@ $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.hash
 	$(call run,6_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
 
 # detailed route
-ROUTE_SETTINGS := SYNTH_VT TOP_SIGNAL_LAYER
+ROUTE_SETTINGS := SYNTH_VT TOP_SIGNAL_LAYER ROUTE_ITERATIONS
 $(BUILD_DIR)/route.hash: FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl flow/platform.tcl,$(ROUTE_SETTINGS))
 

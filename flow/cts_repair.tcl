@@ -16,10 +16,11 @@ report_clock_latencies $build/reports/cts_latency.txt
 # setup at both corners in func mode, then hold with the scan enable free so that the
 # shift paths are repaired too
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 \
-  -max_iterations $::env(HOLD_ITERATIONS) -verbose
-set_case_analysis 0 [get_ports scan_enable]
+if {$::env(HOLD_REPAIR)} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+}
 
 detailed_placement
 optimize_mirroring

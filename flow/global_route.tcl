@@ -19,10 +19,11 @@ report_corner_timing $reports/grt_pre_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 \
-  -max_iterations $::env(GRT_HOLD_ITERATIONS) -verbose
-set_case_analysis 0 [get_ports scan_enable]
+if {$::env(HOLD_REPAIR)} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
+  set_case_analysis 0 [get_ports scan_enable]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

@@ -44,9 +44,9 @@ export GATE_LAG_MAX ?= 30
 export GATE_SIZES ?= x2 x4 x8DC
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
-export HOLD_ITERATIONS ?= 1500
+export HOLD_REPAIR ?= 1
 
 # routing
 export ROUTE_ADJUSTMENT ?= 0.25
-export GRT_HOLD_ITERATIONS ?= 300
 export ROUTE_THREADS ?= 8
+export ROUTE_ITERATIONS ?= 30
