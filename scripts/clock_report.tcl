@@ -2,7 +2,7 @@
 # the next line runs the file in openroad when it is called from the shell \
 CLOCK_ARGS="$*" exec openroad -no_init -exit "$0"
 
-set database build/motion_estimator/5_cts.odb
+set database ""
 set sdc constraints/func.sdc
 set corner ""
 set self_test 0
@@ -28,6 +28,12 @@ while {[llength $arguments]} {
     }
   }
 }
+if {$database eq ""} {
+  set database build/motion_estimator/5_cts.odb
+  if {![file exists $database] && [file exists build/backend/5_cts.odb]} {
+    set database build/backend/5_cts.odb
+  }
+}
 set script [file normalize [info script]]
 
 proc fail {message} {
@@ -47,7 +53,8 @@ proc run_corner {corner database sdc} {
     }
     set line
   }]
-  puts [join $lines \n]
+  set ::last_output [join $lines \n]
+  puts $::last_output
   return $failed
 }
 
@@ -56,6 +63,11 @@ if {$self_test} {
   set failed [run_corner SS $database tests/cases/clock_report/no_clocks.sdc]
   if {!$failed} {
     puts "clock_report self-test: the report ran with no clocks defined"
+    exit 1
+  }
+  # a failure for any other reason, such as an unreadable database, proves nothing
+  if {![regexp {defines no clock} $::last_output]} {
+    puts "clock_report self-test: the report failed, but not for the missing clocks"
     exit 1
   }
   puts "clock_report self-test: the report failed without clocks, as it must"
@@ -118,6 +130,11 @@ if {![file exists $sdc] || [catch {read_sdc $sdc} message]} {
 set clocks [all_clocks]
 if {![llength $clocks]} {
   fail "$sdc defines no clock"
+}
+foreach name {core_clk cfg_clk} {
+  if {[lsearch -exact [lmap clock $clocks { get_name $clock }] $name] < 0} {
+    fail "$sdc defines no clock $name"
+  }
 }
 set_propagated_clock $clocks
 
