@@ -225,12 +225,11 @@ def prepare(arguments):
     text = Path(arguments.netlist).read_text()
     netlist = Netlist(text)
 
-    count = len([port for port in netlist.ports if port[2] == "scan_in"])
-    width = next((port[1] for port in netlist.ports if port[2] == "scan_in"), "")
-    match = re.match(r"\[(\d+):(\d+)\]", width)
-    count = int(match.group(1)) - int(match.group(2)) + 1 if match else count
-    if count == 0:
+    width = next((port[1] for port in netlist.ports if port[2] == "scan_in"), None)
+    if width is None:
         sys.exit("scan_shift: the netlist has no scan_in port")
+    match = re.match(r"\[(\d+):(\d+)\]", width)
+    count = int(match.group(1)) - int(match.group(2)) + 1 if match else 1
 
     # self-test: tie the SI pin of the middle flop of one chain low
     if arguments.cut is not None:
