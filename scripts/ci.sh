@@ -40,6 +40,10 @@ step vt-share python3 scripts/vt_share.py build/motion_estimator/1_synth.v
 step vt-share-self-test bash -c '! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v'
 step floorplan make check-floorplan
 step floorplan-self-test make check-floorplan-bad
+step regions scripts/region_utilization.tcl build/motion_estimator/4_place.odb
+step regions-self-test scripts/region_utilization.tcl build/motion_estimator/4_place.odb --self-test
+step scan-shift scripts/scan_shift.sh build/motion_estimator/4_place.odb
+step scan-shift-self-test scripts/scan_shift.sh --self-test build/motion_estimator/4_place.odb
 step early signoff run signoff/motion_estimator.toml --early build/motion_estimator/4_place.odb --out "$build/early"
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
