@@ -8,10 +8,13 @@ set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGN
 set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
 
-# global route; no overflow is allowed past this point
+# global route; overflow stops the flow here unless it is allowed for a trial run
 set reports $build/reports
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+set congestion_args [list -congestion_iterations $::env(GRT_ITERATIONS)]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+  lappend congestion_args -allow_congestion
+}
+global_route {*}$congestion_args -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing $reports/grt_pre_repair.txt
 
