@@ -2,3 +2,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,grt_overflow,drc,cell_area_um2,utiliz
 place_five_lanes,21d6e64,place,55.8,0,-110.4,,,19229,56,placed database of the five-lane netlist with 49 clock gates (ideal clocks)
 cts_sram_direct,ddc9aec,cts (before repair),-412.3,-156010,-479.0,,,,,SRAM clock pins straight on the gate outputs (record 001)
 cts_sram_buffered,ddc9aec,cts (repair stopped),10.1,0,-150.5,,,,,own buffer per SRAM; hold repair stalled on the lagging field subtrees (record 002)
+cts_gates_upsized,b36fae4,cts (setup repair only),17.8,0,-179.1,,,19571,57,field gates upsized and cfg_clk balanced; hold repair left out (record 003)
+grt_five_lanes,259e1e3,grt,-302.7,-17117,-183.5,0,,,,global route with repair_design and setup repair before the incremental route; no hold repair (record 004)

@@ -22,7 +22,7 @@ if source.endswith(".def"):
 
 view = pya.LayoutView()
 view.load_layout(source, options, True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
