@@ -27,7 +27,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 # global route and repair on its parasitics
-GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT GRT_ITERATIONS GRT_ALLOW_CONGESTION SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
 $(BUILD_DIR)/grt.hash: FORCE
 	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
 

@@ -18,18 +18,23 @@ global_route {*}$congestion_args -congestion_report_file $reports/grt_congestion
 estimate_parasitics -global_routing
 report_corner_timing $reports/grt_pre_repair.txt
 
-# repair on the routes' parasitics, then the moved cells routed again
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
-if {$::env(HOLD_REPAIR)} {
-  unset_case_analysis [get_ports scan_enable]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
-  set_case_analysis 0 [get_ports scan_enable]
+# repair on the routes' parasitics; legalization and the incremental route after each
+# round change the wires again, so the next round starts from them
+for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+  if {$::env(HOLD_REPAIR)} {
+    unset_case_analysis [get_ports scan_enable]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
+    set_case_analysis 0 [get_ports scan_enable]
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corner_timing $reports/grt_round_$round.txt
 }
-detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 write_db $build/6_grt.odb
 
 estimate_parasitics -global_routing
