@@ -151,7 +151,7 @@ set_io_pin_constraint -pin_names [ports_like scan_*] \
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # scan flops: SDFHx1 has pins D, SI, SE and only QN, so it replaces the mapped DFFHQN one for one;
-# odb does it because the kit's scan_replace crashes on this platform
+# odb does the swap because OpenROAD's scan_replace crashes on this platform
 set scan_enable [$block findNet scan_enable]
 if {$scan_enable eq "NULL"} {
   error "no scan_enable net"
