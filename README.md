@@ -6,7 +6,7 @@ A cadence detector finds 2:2 and 3:2 film in 32 regions of each picture, and blo
 The interpolator's 517-bit read-data bus crosses the block through two free-running register stages.
 The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros.
 
-![placed layout](runs/layout.png)
+![placed layout](runs/layout_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), the pipeline is described in [doc/pipeline.rst](doc/pipeline.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
