@@ -69,7 +69,7 @@ views: $(BUILD_DIR)/6_final.gds
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds
-	signoff run signoff/motion_estimator.toml --out $(SIGNOFF_OUT); \
+	signoff run signoff/motion_estimator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT); \
 	verdict=$$?; \
 	python3 scripts/vt_share.py $(BUILD_DIR)/1_synth.v && \
 	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v && \
