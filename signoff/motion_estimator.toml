@@ -51,3 +51,9 @@ scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "the SoC resets are asynchronous; each passes a two-flop synchronizer in its own domain"
+
+# the register port answers every access with OKAY
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every register-port response is OKAY, so both response codes are tied low"
