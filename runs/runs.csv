@@ -4,3 +4,5 @@ cts_sram_direct,ddc9aec,cts (before repair),-412.3,-156010,-479.0,,,,,SRAM clock
 cts_sram_buffered,ddc9aec,cts (repair stopped),10.1,0,-150.5,,,,,own buffer per SRAM; hold repair stalled on the lagging field subtrees (record 002)
 cts_gates_upsized,b36fae4,cts (setup repair only),17.8,0,-179.1,,,19571,57,field gates upsized and cfg_clk balanced; hold repair left out (record 003)
 grt_five_lanes,259e1e3,grt,-302.7,-17117,-183.5,0,,,,global route with repair_design and setup repair before the incremental route; no hold repair (record 004)
+route_five_lanes,a21fc51,route (second pass of 30),,,,0,7121,,,20739 violations after the first pass and 7121 at 90% of the second when stopped at the day's stop; no routed database (record 005)
+trial_fill_on_grt,8e77645,finish on the global-route database,,,,,,19662,58,fill and GDS on the unrouted database to try the finishing and sign-off scripts (record 005)
