@@ -13,9 +13,15 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 ## Status
 
 The block is **not signed off**.
-The RTL, the reference model and the testbench are complete at full size, and sign-off's function checks pass (lock, design, bench, coverage, mutants).
-The flow runs from synthesis through placement in CI, with the floorplan, scan and early sign-off checks.
-The clock tree, routing and the first whole `signoff run` are in progress; `signoff/pending` lists every open item with its figure.
+What is closed: the RTL, the reference model and the testbench are complete at full size, and sign-off's function checks pass (lock, design, bench, coverage, mutants).
+The flow runs from synthesis through placement in CI with the floorplan, scan, region utilization, scan shift and early sign-off checks, and placed timing at SS meets the period with ideal clocks.
+Of the layout checks that could run on the global-route database, placement, macros, grid, crossings, equivalence, structure and gate-level simulation pass (runs/signoff_partial.txt).
+
+What is open: hold is not repaired after the clock tree (-184 ps at FF), setup fell to -303 ps at SS after the incremental reroute of global routing, and detailed routing was stopped with 7,121 violations in its second pass (runs/005_detailed_route.rst).
+So there is no routed database, no GDS and no whole `signoff run` yet, and the routed-layout checks (routing, antenna, drc, lvs, power, ir, parasitics, slack, clocks, electrical) have not run.
+RTL freeze is not declared.
+`signoff/pending` lists each known miss with its figure.
+It also keeps one row of the project's own: the locked limits plan 100,000 cells where the requirements estimate about 50,000, so the size check is looser than the requirements.
 Figures below come from the CI run of commit 6b4963a (`make ci`, 16 passed, 0 failed) unless the row names another run.
 
 | target | specification | measured | run |
@@ -27,10 +33,12 @@ Figures below come from the CI run of commit 6b4963a (`make ci`, 16 passed, 0 fa
 | size | about 50,000 cells | 48,366 cells at `LANES` = 5 | synthesis, runs/000_first_synthesis.rst |
 | outline | rectangle 1.5:1, long side west-east, 53% start | core 226.0 x 150.7 um, 53% start, 56% placed | floorplan and placement |
 | `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +37.8 ps placed, ideal clocks | placement |
-| hold at SS and FF, 8 ps | slack at least 0 | open: -179 ps after the tree, before hold repair | runs/003_hold_repair.rst |
+| setup after global route | slack at least 0 | open: -303 ps, -17.1 ns TNS at SS | runs/004_global_route.rst |
+| hold at SS and FF, 8 ps | slack at least 0 | open: -184 ps at FF after global route, hold not repaired | runs/003_hold_repair.rst |
+| global-route overflow | none | 0, 27.7% usage | runs/004_global_route.rst |
 | SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py` |
 | static drop per rail | at most 2% | 0.94% (VDD) and 1.00% (VSS) at the placed design's 30 mW, 2.3% and 2.5% scaled to 75 mW, with M5 straps at 2.7 um; an estimate before routing | `flow/ir_estimate.tcl` |
-| signal layers | M1 to M7 | not routed yet | |
+| signal layers | M1 to M7 | set for routing; detailed route not finished | runs/005_detailed_route.rst |
 | sign-off | SIGNOFF PASS | not run whole yet | |
 
 ## Layout of the repository
@@ -65,5 +73,6 @@ make ci
 It runs sign-off's function checks (lock, design, bench, coverage, mutants), the model's unit tests, the four-state simulation, the simulation at `LANES` 5, 9 and 13, the flow through placement with the floorplan and scan check, the SLVT share, and `signoff run --early` on the placed database.
 Each of the project's own checks is also run once on a bad input, where it must fail.
 
-`make place` runs the flow to the placed database in `build/motion_estimator/`.
+`make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, routing and finishing to the GDS (not yet completed on this design, see Status).
+`make signoff` rebuilds from an empty build folder and runs the whole `signoff run`.
 `build/` may be a link to a folder outside the checkout.
