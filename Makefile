@@ -60,7 +60,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.hash
 	$(call run,2_floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
 # power grid
-PDN_SETTINGS := SYNTH_VT MACRO_HALO PDN_M5_PITCH PDN_M7_PITCH PDN_TOP_PITCH
+PDN_SETTINGS := SYNTH_VT MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN_M7_PITCH PDN_TOP_PITCH
 $(BUILD_DIR)/pdn.hash: FORCE
 	$(call stamp,flow/pdn.tcl flow/views.tcl flow/platform.tcl,$(PDN_SETTINGS))
 
