@@ -37,7 +37,7 @@ Figures below come from the CI run of commit 6b4963a (`make ci`, 16 passed, 0 fa
 | hold at SS and FF, 8 ps | slack at least 0 | open: -184 ps at FF after global route, hold not repaired | runs/003_hold_repair.rst |
 | global-route overflow | none | 0, 27.7% usage | runs/004_global_route.rst |
 | SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py` |
-| static drop per rail | at most 2% | 0.94% (VDD) and 1.00% (VSS) at the placed design's 30 mW, 2.3% and 2.5% scaled to 75 mW, with M5 straps at 2.7 um; an estimate before routing | `flow/ir_estimate.tcl` |
+| static drop per rail | at most 2% | 0.84% (VDD) and 0.85% (VSS) at the placed design's 30.4 mW, 2.07% and 2.10% scaled to 75 mW; an estimate before routing, with M5 straps of 0.216 um at 2.7 um (commit 153df68) | `flow/ir_estimate.tcl` |
 | signal layers | M1 to M7 | set for routing; detailed route not finished | runs/005_detailed_route.rst |
 | sign-off | SIGNOFF PASS | not run whole yet | |
 
