@@ -22,7 +22,7 @@ export SCAN_CHAINS ?= 16
 export SCAN_BAND ?= 10
 
 # power grid
-export PDN_M5_WIDTH ?= 0.216
+export PDN_M5_WIDTH ?= 0.312
 export PDN_M5_PITCH ?= 2.7
 export PDN_M7_PITCH ?= 10.8
 export PDN_TOP_PITCH ?= 10.8
