@@ -14,7 +14,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 The block is **not signed off**.
 What is closed: the RTL, the reference model and the testbench are complete at full size, and sign-off's function checks pass (lock, design, bench, coverage, mutants).
-The flow runs from synthesis through placement in CI with the floorplan, scan, region utilization, scan shift and early sign-off checks, and placed timing at SS meets the period with ideal clocks.
+The flow runs from synthesis through placement in CI with the floorplan, scan, region utilization, scan shift and early sign-off checks, and placed timing at SS with ideal clocks is within 25 ps of the period.
 Of the layout checks that could run on the global-route database, placement, macros, grid, crossings, equivalence, structure and gate-level simulation pass (runs/signoff_partial.txt).
 
 What is open: hold is not repaired after the clock tree (-184 ps at FF), setup fell to -303 ps at SS after the incremental reroute of global routing, and detailed routing was stopped with 7,121 violations in its second pass (runs/005_detailed_route.rst).
@@ -32,12 +32,12 @@ Figures below come from the CI run of commit 6b4963a (`make ci`, 16 passed, 0 fa
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.40 | bench `workload` |
 | size | about 50,000 cells | 48,366 cells at `LANES` = 5 | synthesis, runs/000_first_synthesis.rst |
 | outline | rectangle 1.5:1, long side west-east, 53% start | core 226.0 x 150.7 um, 53% start, 56% placed | floorplan and placement |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +37.8 ps placed, ideal clocks | placement |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | -24.6 ps placed with ideal clocks at commit 3148907 (five lane registers; +37.8 ps at 6b4963a with narrower M5 straps) | placement |
 | setup after global route | slack at least 0 | open: -303 ps, -17.1 ns TNS at SS | runs/004_global_route.rst |
 | hold at SS and FF, 8 ps | slack at least 0 | open: -184 ps at FF after global route, hold not repaired | runs/003_hold_repair.rst |
-| global-route overflow | none | 0, 27.7% usage | runs/004_global_route.rst |
+| global-route overflow | none | 0 and 27.7% usage with M5 straps of 0.12 um; the congestion estimate at commit 3148907 shows 31 overflowed edges | runs/004_global_route.rst |
 | SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py` |
-| static drop per rail | at most 2% | 0.84% (VDD) and 0.85% (VSS) at the placed design's 30.4 mW, 2.07% and 2.10% scaled to 75 mW; an estimate before routing, with M5 straps of 0.216 um at 2.7 um (commit 153df68) | `flow/ir_estimate.tcl` |
+| static drop per rail | at most 2% | 1.92% (VDD) and 1.85% (VSS) scaled to 75 mW from the placed design's 30 mW; an estimate before routing, with M5 straps of 0.312 um at 2.7 um (commit 3148907) | `flow/ir_estimate.tcl` |
 | signal layers | M1 to M7 | set for routing; detailed route not finished | runs/005_detailed_route.rst |
 | sign-off | SIGNOFF PASS | not run whole yet | |
 
