@@ -2,17 +2,21 @@
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 
-# cfg_clk comes from a divider flop in the SoC top, so it reaches its pin
-# 0 to 100 ps after core_clk at the slow corner and 0 to 50 ps at the fast one.
-set cfg_clk_late 100
-if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-  set cfg_clk_late 50
-}
-set_clock_latency -source -early 0 [get_clocks cfg_clk]
-set_clock_latency -source -late $cfg_clk_late [get_clocks cfg_clk]
-
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# cfg_clk comes from a divider flop in the SoC top and reaches its pin 0 to 100 ps
+# after core_clk at the slow corner, 0 to 50 ps at the fast one. The window is
+# uncertainty between the two clocks, not source latency, because the register
+# port's own paths are launched by the same divided clock and share its delay.
+set cfg_clk_window 100
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set cfg_clk_window 50
+}
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -setup 30
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk] -hold [expr {8 + $cfg_clk_window}]
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -setup [expr {30 + $cfg_clk_window}]
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk] -hold 8
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

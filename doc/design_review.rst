@@ -77,7 +77,7 @@ First review
    * - 12
      - ``cfg_clk`` reaches its pin up to 90 ps after ``core_clk``, and a same-edge hold path had about 10 ps of margin.
      - low
-     - The constraints model the arrival window of ``cfg_clk`` as source latency, and the integration notes state it.
+     - The constraints add the arrival window of ``cfg_clk`` to the uncertainty between the two clocks, and the integration notes state it.
      - sign-off timing in both modes at every corner
    * - 13
      - After a reset the cadence history holds arbitrary data, so the first lock could rest on garbage.

@@ -12,6 +12,7 @@ Clocks
 ``cfg_clk`` must come from a divider of ``core_clk`` whose rising edges follow every other rising edge of ``core_clk``, because the block times the paths between the two clocks as synchronous and has no synchronizer between them.
 The block's constraints allow ``cfg_clk`` to reach its pin 0 to 100 ps after ``core_clk`` at SS and 0 to 50 ps after it at FF.
 A later arrival at the pin eats into the hold margin of the paths from ``core_clk`` registers to ``cfg_clk`` registers, so the top must keep the divider's skew inside that window.
+The register port is timed against ``cfg_clk`` alone, so the top must launch and capture it on the divided clock.
 Both trees of the block are built to one insertion delay, which the Liberty view gives as the clock pins' latency.
 
 Resets

@@ -321,7 +321,8 @@ Clocks and resets
 
 ``cfg_clk`` is divided from ``core_clk`` at the SoC top, and its rising edges follow every other rising edge of ``core_clk``.
 The two clocks are timed together and nothing between them is synchronized.
-The SoC's divider makes ``cfg_clk`` reach its pin 0 to 100 ps after ``core_clk`` at SS and 0 to 50 ps at FF, and the constraints model that window as source latency.
+The SoC's divider makes ``cfg_clk`` reach its pin 0 to 100 ps after ``core_clk`` at SS and 0 to 50 ps at FF.
+The constraints add that window to the uncertainty of the paths between the two clocks, in hold from ``core_clk`` to ``cfg_clk`` and in setup from ``cfg_clk`` to ``core_clk``, because the register port's own paths are launched by the divided clock itself and share its delay.
 Both trees are built to one insertion delay.
 
 Each reset is synchronized in its own domain on assertion and release, and every other register takes the synchronized reset synchronously, so every register but the synchronizers can be a scan flop.

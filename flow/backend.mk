@@ -2,11 +2,12 @@ PYTHON_EXE ?= python3
 SIGNOFF_OUT ?= build/signoff
 
 .DEFAULT_GOAL := gds
-.PHONY: cts grt route final gds views signoff
+.PHONY: cts grt route eco final gds views signoff
 
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -19,17 +20,17 @@ $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 	$(call run,5_1_tree,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
 # repair at both corners on the built tree
-CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
+CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
 $(BUILD_DIR)/cts.hash: FORCE
-	$(call stamp,flow/cts_repair.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
+	$(call stamp,flow/cts_repair.tcl flow/hold_delays.tcl flow/legalize.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 # global route and repair on its parasitics
-GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_REPAIR
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
 $(BUILD_DIR)/grt.hash: FORCE
-	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
+	$(call stamp,flow/global_route.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.hash
 	$(call run,6_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
@@ -42,12 +43,21 @@ $(BUILD_DIR)/route.hash: FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
+# timing ECO on the routed database: extraction, repair, legalization and routing of
+# the touched nets, in rounds
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ITERATIONS ECO_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE
+$(BUILD_DIR)/eco.hash: FORCE
+	$(call stamp,flow/eco.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(ECO_SETTINGS))
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
+	$(call run,7_eco,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
+
 # fill, supplies, database, DEF and GDS
 FINISH_SETTINGS := SYNTH_VT
 $(BUILD_DIR)/finish.hash: FORCE
 	$(call stamp,flow/finish.tcl flow/stream_gds.py flow/platform.tcl,$(FINISH_SETTINGS))
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/finish.hash
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/finish.hash
 	$(call run,6_final,$(OPENROAD) -no_init -exit flow/finish.tcl)
 
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb

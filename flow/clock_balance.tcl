@@ -61,10 +61,9 @@ foreach size $::env(GATE_SIZES) {
 }
 
 # cfg_clk: a chain of delay buffers at its root, sized from the delay of the first one,
-# until its registers' mean arrival, less the late source latency of the SDC, comes
-# within one step of core_clk's
+# until its registers' mean arrival comes within one step of core_clk's
 proc cfg_clk_mean {} {
-  expr {[mean [clock_arrivals cfg_clk]] - $::cfg_clk_late}
+  mean [clock_arrivals cfg_clk]
 }
 
 proc delay_cfg_clk {count} {

@@ -19,6 +19,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates in the clock buffers' flavor; the RVT gates of the netlist slowed more than the
+# buffers from FF to SS, so that gated and free branches were balanced at one corner only
+foreach gate [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_R" *] {
+  replace_cell $gate [string range [get_property $gate ref_name] 0 end-1]$primary_vt
+}
+
 # tree
 set clock_buffers [lmap size $::env(CTS_BUFFERS) { string cat BUF$size _ASAP7_75t_$primary_vt }]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -balance_levels \

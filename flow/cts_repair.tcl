@@ -5,6 +5,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
 source flow/clock_report.tcl
+source flow/legalize.tcl
+release_columns
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -13,16 +15,21 @@ estimate_parasitics -placement
 report_corner_timing $build/reports/cts_pre_repair.txt
 report_clock_latencies $build/reports/cts_latency.txt
 
-# setup at both corners in func mode, then hold with the scan enable free so that the
-# shift paths are repaired too
+# setup at both corners, then hold; func mode times the scan inputs too, and shift mode
+# differs only in the scan enable, which is constant in both
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+legalize
 if {$::env(HOLD_REPAIR)} {
-  unset_case_analysis [get_ports scan_enable]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
-  set_case_analysis 0 [get_ports scan_enable]
+  source flow/hold_delays.tcl
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) cts$pass
+    legalize
+  }
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2 -verbose
+  legalize
 }
-
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db $build/5_cts.odb

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 
 # fill every row; plain fillers only, because decap placed after routing can break
 # spacing to the wires

@@ -7,6 +7,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
+source flow/hold_delays.tcl
+source flow/legalize.tcl
 
 # global route; overflow stops the flow here unless it is allowed for a trial run
 set reports $build/reports
@@ -25,11 +27,10 @@ for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
   if {$::env(HOLD_REPAIR)} {
-    unset_case_analysis [get_ports scan_enable]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10 -verbose
-    set_case_analysis 0 [get_ports scan_enable]
+    insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) grt$round
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2 -verbose
   }
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
   estimate_parasitics -global_routing
   report_corner_timing $reports/grt_round_$round.txt

@@ -15,30 +15,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_enable]
 global_connect
 
-# the legalizer keeps every cell out of a region that is not in its group, so the
-# cells that placement and repair left inside a pass-through column join its group
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-  puts "[$group getName]: [llength [$group getInsts]] cells"
-}
+source flow/legalize.tcl
 
 # legal placement
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 write_db $build/4_place.odb

@@ -45,6 +45,7 @@ export GATE_LAG_MAX ?= 30
 export GATE_SIZES ?= x2 x4 x8DC
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
+export HOLD_SETUP_RESERVE ?= 40
 export HOLD_REPAIR ?= 1
 
 # routing
@@ -54,3 +55,6 @@ export GRT_ALLOW_CONGESTION ?= 0
 export GRT_REPAIR_ROUNDS ?= 2
 export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 30
+
+# timing ECO after routing
+export ECO_ROUNDS ?= 1

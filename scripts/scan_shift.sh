@@ -79,14 +79,17 @@ if [ "$mode" = self-test ]; then
 fi
 "${prepare[@]}" || fail "could not prepare the bench"
 
-# models the netlist uses but Liberty does not give
-if grep -q 'ICGx1_ASAP7_75t_[^R]' "$build/netlist.v"; then
-  fail "the netlist uses a clock gate other than ICGx1_ASAP7_75t_R, which has no model"
-fi
+# clock gates: every size and flavor in the netlist behaves as the modelled ICGx1_ASAP7_75t_R,
+# whose ports they share
+: > "$build/clock_gates.sv"
+for gate in $(grep -o '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' "$build/netlist.v" | sort -u); do
+  sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" tb/cells/ICGx1_ASAP7_75t_R.sv >> "$build/clock_gates.sv"
+done
+[ -s "$build/clock_gates.sv" ] || fail "the netlist has no clock gate"
 verilator --cc --exe --build -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
   "$build/scan_shift_tb.sv" "$build/scan_shift_main.cpp" "$build/netlist.v" "$build/cells.v" \
-  macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+  macros/*.sv "$build/clock_gates.sv" \
   > "$build/verilator.log" 2>&1 \
   || { grep -m 10 '%Error' "$build/verilator.log"; fail "verilator could not build the bench"; }
 "$build/obj/scan_shift_tb" > "$build/simulation.log" 2>&1 \

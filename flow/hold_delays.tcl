@@ -1,0 +1,92 @@
+# Hold repair in bulk. repair_timing -hold fixes one endpoint a pass and took longer
+# than the stage could allow on the thousands of scan inputs and port registers, so
+# every endpoint short of the margin at the fast corner gets a chain of delay cells in
+# front of its pin, sized from the cells' fast-corner delay, and only as long as the
+# endpoint's setup slack at the slow corner can pay for it. Loads of one net that need
+# the same chain share it.
+
+set hold_cells {
+  HB4xp67_ASAP7_75t_R 43
+  HB3xp67_ASAP7_75t_R 34
+  HB2xp67_ASAP7_75t_R 26
+  HB1xp67_ASAP7_75t_R 18
+}
+
+# slow-corner delay of a cell against its fast-corner delay, at its own small load
+set hold_cell_slow_ratio 2.7
+
+proc hold_chain {need} {
+  set chain {}
+  while {$need > 0} {
+    set picked {}
+    foreach {cell delay} $::hold_cells {
+      if {$delay <= $need || $picked eq {}} {
+        set picked $cell
+        set picked_delay $delay
+      }
+      if {$delay <= $need} {
+        break
+      }
+    }
+    lappend chain $picked
+    set need [expr {$need - $picked_delay}]
+  }
+  return $chain
+}
+
+proc chain_delay {chain} {
+  set total 0
+  foreach cell $chain {
+    set total [expr {$total + [dict get $::hold_cells $cell]}]
+  }
+  return $total
+}
+
+proc insert_hold_delays {margin setup_margin tag} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+
+  # chains by driving net and length
+  set groups {}
+  set short 0
+  set ports 0
+  foreach {name slack} $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      incr ports
+      continue
+    }
+    set chain [hold_chain [expr {$margin - $slack}]]
+    set setup [get_property $pin slack_max]
+    while {[llength $chain] && [chain_delay $chain] * $::hold_cell_slow_ratio > $setup - $setup_margin} {
+      set chain [lrange $chain 1 end]
+    }
+    if {![llength $chain]} {
+      incr short
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups [list $net $chain] $name
+  }
+
+  # each chain stands at its first load, so that its weak cells drive short wires
+  set count 0
+  set cells 0
+  dict for {key loads} $groups {
+    lassign $key net chain
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]]
+    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    foreach cell $chain {
+      set driver_net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
+      insert_buffer -buffer_cell $cell -net $driver_net -load_pins [get_pins $loads] \
+        -location $location -buffer_name hold_${tag}_[incr count]
+      incr cells
+    }
+  }
+  puts [format "hold delays %s: %d endpoints under %.0f ps, %d delay cells in %d chains, %d left for want of setup slack, %d ports left" \
+    $tag [expr {[llength $ends] / 2}] $margin $cells [dict size $groups] $short $ports]
+  return $cells
+}
