@@ -392,3 +392,12 @@ The counts below are of all cells of the flat netlist from the flow's synthesis 
 Every count is above the estimate, so ``LANES`` is 5.
 At 5 lanes the present RTL synthesizes to 57,920 cells without the clock gates of the cadence sums and the staging stores and to 48,366 with them.
 The model generates every case at the same default (``DESIGN_LANES``), and the range cases at 5, 9 and 13 lanes cover the other values.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 191c2ea, the last change to ``rtl/``.
+From the freeze on, a change to the RTL needs a reason from a report, a review or a failing test, named in its commit and in a run record.
+
+At the freeze the flow's synthesis gives 48,366 cells, of which 6,658.1 um2 are standard cells and 11,387.5 um2 the nine SRAM macros.
+At 53% starting utilization and an aspect of 1.5:1 that makes a core of 225.99 x 150.66 um (34,047.7 um2), and with the 2.16 um margin a die of 230.31 x 154.98 um (floorplan stage of the flow, ``build/motion_estimator/logs/2_floorplan.log``).

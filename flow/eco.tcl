@@ -36,9 +36,7 @@ report_corner_timing $reports/eco_0.txt
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [placement_of_cells]
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal -verbose
-  insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) eco$round
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1 -verbose
+  insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) eco$round 1
   legalize
 
   # the router keeps a net's old wires, so every net on a new, moved or resized cell

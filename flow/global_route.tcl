@@ -5,7 +5,12 @@ read_sdc constraints/func.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M4 $::env(ROUTE_ADJUSTMENT)
+
+# over the banks only M5 to M7 are free, and the fetch data to the outer fields and the
+# pass-through both cross there on M6; these layers have no cell pins to reach, so they
+# keep more of their tracks (0.25 left 1,079 overflowed edges over banks 2 and 3)
+set_global_routing_layer_adjustment M5-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT_UPPER)
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
 source flow/hold_delays.tcl
 source flow/legalize.tcl
@@ -21,14 +26,16 @@ estimate_parasitics -global_routing
 report_corner_timing $reports/grt_pre_repair.txt
 
 # repair on the routes' parasitics; legalization and the incremental route after each
-# round change the wires again, so the next round starts from them
+# round change the wires again, so the next round starts from them. repair_timing -hold
+# is left to the ECO stage, because it routes the dirty nets again after every pass here
+# and took over ten minutes for 107 endpoints
 for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
   if {$::env(HOLD_REPAIR)} {
-    insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) grt$round
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2 -verbose
+    insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) grt$round 1
+    estimate_parasitics -global_routing
   }
   legalize
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt

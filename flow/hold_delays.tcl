@@ -42,7 +42,7 @@ proc chain_delay {chain} {
   return $total
 }
 
-proc insert_hold_delays {margin setup_margin tag} {
+proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200000 \
                   -endpoint_path_count 1 -slack_max $margin] {
@@ -72,11 +72,25 @@ proc insert_hold_delays {margin setup_margin tag} {
     dict lappend groups [list $net $chain] $name
   }
 
-  # each chain stands at its first load, so that its weak cells drive short wires
+  # a weak delay cell drives at most four loads
+  set shared $groups
+  set groups {}
+  dict for {key loads} $shared {
+    for {set first 0} {$first < [llength $loads]} {incr first 4} {
+      dict set groups [concat $key $first] [lrange $loads $first [expr {$first + 3}]]
+    }
+  }
+
+  # each chain stands at its first load, so that its weak cells drive short wires; with
+  # global-route parasitics every insertion would route its nets again, so the placement
+  # estimate stands in until the caller times the routes again
+  if {$estimate_placement} {
+    estimate_parasitics -placement
+  }
   set count 0
   set cells 0
   dict for {key loads} $groups {
-    lassign $key net chain
+    lassign $key net chain first
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]]
     set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
     foreach cell $chain {

@@ -50,10 +50,11 @@ export HOLD_REPAIR ?= 1
 
 # routing
 export ROUTE_ADJUSTMENT ?= 0.25
+export ROUTE_ADJUSTMENT_UPPER ?= 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export GRT_REPAIR_ROUNDS ?= 2
-export ROUTE_THREADS ?= 8
+export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
 # timing ECO after routing
