@@ -45,7 +45,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 
 # timing ECO on the routed database: extraction, repair, legalization and routing of
 # the touched nets, in rounds
-ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ITERATIONS ECO_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS ECO_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE
 $(BUILD_DIR)/eco.hash: FORCE
 	$(call stamp,flow/eco.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(ECO_SETTINGS))
 
@@ -79,8 +79,12 @@ views: $(BUILD_DIR)/6_final.gds
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds
-	signoff run signoff/motion_estimator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT); \
+	signoff run signoff/motion_estimator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) --record; \
 	verdict=$$?; \
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb && \
+	scripts/region_utilization.tcl $(BUILD_DIR)/6_final.odb && \
+	scripts/clock_report.tcl $(BUILD_DIR)/6_final.odb --corner SS && \
+	scripts/clock_report.tcl $(BUILD_DIR)/6_final.odb --corner FF && \
 	python3 scripts/vt_share.py $(BUILD_DIR)/1_synth.v && \
 	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v && \
 	$(MAKE) check-floorplan check-floorplan-bad && \

@@ -6,6 +6,8 @@ set_thread_count $::env(ROUTE_THREADS)
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-M4 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M5-$::env(TOP_SIGNAL_LAYER) $::env(ROUTE_ADJUSTMENT_UPPER)
 set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
 source flow/hold_delays.tcl
 source flow/legalize.tcl
@@ -30,13 +32,50 @@ proc placement_of_cells {} {
   return $places
 }
 
+# a port whose net reaches logic other than a buffer or an inverter gets a buffer of its
+# own beside it
+proc buffer_bare_ports {tag} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk cfg_clk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+      -buffer_name ${tag}_[incr count]
+  }
+  puts "port buffers $tag: $count"
+}
+
 extract_routed $build/eco_0.spef
 report_corner_timing $reports/eco_0.txt
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [placement_of_cells]
   global_route -start_incremental
+
+  # setup by sizing alone, on the extracted wires
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -verbose
+
+  # hold delays, then a buffer at every port that meets logic directly, then the slews
+  # and loads of the new cells under the placement estimate
   insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) eco$round 1
+  buffer_bare_ports eco${round}_port
+  repair_design
   legalize
 
   # the router keeps a net's old wires, so every net on a new, moved or resized cell

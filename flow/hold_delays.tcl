@@ -81,7 +81,7 @@ proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
     }
   }
 
-  # each chain stands at its first load, so that its weak cells drive short wires; with
+  # each chain stands at its first load's pin, so that its weak cells drive short wires; with
   # global-route parasitics every insertion would route its nets again, so the placement
   # estimate stands in until the caller times the routes again
   if {$estimate_placement} {
@@ -91,8 +91,8 @@ proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
   set cells 0
   dict for {key loads} $groups {
     lassign $key net chain first
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $loads 0]]]]
-    set location [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     foreach cell $chain {
       set driver_net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
       insert_buffer -buffer_cell $cell -net $driver_net -load_pins [get_pins $loads] \

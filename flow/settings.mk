@@ -57,5 +57,6 @@ export GRT_REPAIR_ROUNDS ?= 2
 export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
-# timing ECO after routing
-export ECO_ROUNDS ?= 1
+# timing ECO after routing; with no round the stage extracts, reports and passes the
+# routed database on
+export ECO_ROUNDS ?= 0

@@ -28,11 +28,12 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# supply straps above M6 hide the signal wiring, so they are left out of the picture
+# supply straps above M6, the cells' outlines and the macros' blockages hide the signal
+# wiring, so they are left out of the picture
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current().dup()
-    if any(layer.source.startswith(f"{number}/") for number in ("80", "85", "90", "95", "235")):
+    if any(layer.source.startswith(f"{number}/") for number in ("80", "85", "90", "95", "98", "100", "235")):
         layer.visible = False
     else:
         layer.dither_pattern = 0
