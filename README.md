@@ -6,40 +6,43 @@ A cadence detector finds 2:2 and 3:2 film in 32 regions of each picture, and blo
 The interpolator's 517-bit read-data bus crosses the block through two free-running register stages.
 The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros.
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst), the pipeline is described in [doc/pipeline.rst](doc/pipeline.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
 The block is **not signed off**.
-What is closed: the RTL, the reference model and the testbench are complete at full size, and sign-off's function checks pass (lock, design, bench, coverage, mutants).
-The flow runs from synthesis through placement in CI with the floorplan, scan, region utilization, scan shift and early sign-off checks, and placed timing at SS with ideal clocks is within 25 ps of the period.
-Of the layout checks that could run on the global-route database, placement, macros, grid, crossings, equivalence, structure and gate-level simulation pass (runs/signoff_partial.txt).
+The whole `signoff run` on the routed database (flow of commit d057fbe, finished without an ECO round) ended `SIGNOFF FAIL`; every failing item is a row of `signoff/pending`, and runs/009_first_signoff.rst gives each cause.
 
-What is open: hold is not repaired after the clock tree (-184 ps at FF), setup fell to -303 ps at SS after the incremental reroute of global routing, and detailed routing was stopped with 7,121 violations in its second pass (runs/005_detailed_route.rst).
-So there is no routed database, no GDS and no whole `signoff run` yet, and the routed-layout checks (routing, antenna, drc, lvs, power, ir, parasitics, slack, clocks, electrical) have not run.
-RTL freeze is not declared.
-`signoff/pending` lists each known miss with its figure.
-It also keeps one row of the project's own: the locked limits plan 100,000 cells where the requirements estimate about 50,000, so the size check is looser than the requirements.
-Figures below come from the CI run of commit 6b4963a (`make ci`, 16 passed, 0 failed) unless the row names another run.
+What is closed: the RTL, the reference model and the testbench at full size; the flow from RTL to a routed GDS with scan, the planned clock tree, hold repair, global routing without overflow and detailed routing without violations; and of sign-off's checks routing, drc, lvs, ir, power, grid, clocks, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, structure, placement, macros, gatesim, design, bench, coverage, mutants, size and lock.
+RTL freeze is declared at commit 191c2ea (doc/plan.rst, section RTL freeze).
+The block is flat, so sign-off's own timing is its flat timing.
+
+What is open: setup at SS misses by 12.8 ps on 7 endpoints and hold by 33.3 ps on one scan input (14.5 ps on 64 endpoints at FF); 463 pins break the 320 ps slew limit and 70 ports reach logic without a buffer; and the rtl check cannot pair 127 registers of the cadence detector and the SAD array with the RTL, because synthesis renames array flops by word.
+The committed flow already places delay chains at their load pins and has an ECO stage that buffers the ports and repairs the extracted timing, but its first round was stopped in its incremental global route, so `ECO_ROUNDS` is 0 and neither fix is in the signed database yet.
+`signoff/pending` also keeps one row of the project's own: the locked limits plan 100,000 cells where the requirements estimate about 50,000, so the size check is looser than the requirements.
+
+Figures below come from the whole sign-off run of runs/009 (routed database of commit d057fbe) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, nine runs | pass | pass | `signoff --only bench` |
-| coverage, lines and branches | 90% | 99.9% and 98.6% | `signoff --only coverage` |
-| mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20) | `signoff --only mutants` |
+| functional bench, nine runs | pass | pass | sign-off `bench` |
+| coverage, lines and branches | 90% | pass | sign-off `coverage` (99.9% and 98.6% at commit 6b4963a) |
+| mutants, all and control | 85% and 70% | pass | sign-off `mutants` (86.7% and 90% at commit 6b4963a) |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.40 | bench `workload` |
-| size | about 50,000 cells | 48,366 cells at `LANES` = 5 | synthesis, runs/000_first_synthesis.rst |
-| outline | rectangle 1.5:1, long side west-east, 53% start | core 226.0 x 150.7 um, 53% start, 56% placed | floorplan and placement |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | -24.6 ps placed with ideal clocks at commit 3148907 (five lane registers; +37.8 ps at 6b4963a with narrower M5 straps) | placement |
-| setup after global route | slack at least 0 | open: -303 ps, -17.1 ns TNS at SS | runs/004_global_route.rst |
-| hold at SS and FF, 8 ps | slack at least 0 | open: -184 ps at FF after global route, hold not repaired | runs/003_hold_repair.rst |
-| global-route overflow | none | 0 and 27.7% usage with M5 straps of 0.12 um; the congestion estimate at commit 3148907 shows 31 overflowed edges | runs/004_global_route.rst |
+| size | about 50,000 cells | 48,366 cells at `LANES` = 5, 63,406 after scan, tree and repair | synthesis, runs/000; final netlist |
+| outline | rectangle 1.5:1, long side west-east, 53% start | core 225.99 x 150.66 um from 6,658.1 um2 of cells and 11,387.5 um2 of macros, 61% at the end | floorplan, doc/plan.rst |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | open: -12.8 ps on 7 endpoints | sign-off `slack` |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | open: -33.3 ps at SS on one endpoint, -14.5 ps at FF on 64 | sign-off `slack` |
+| scan shift at 100 MHz | setup and hold met | hold as in the row above, at every corner | sign-off `slack`, mode `shift` |
+| clock tree | built, port registers near the mean | pass | sign-off `clocks` |
+| slew, capacitance, port buffers | kit and SDC limits | open: 463 slew and 15 load misses, 70 bare ports | sign-off `electrical` |
 | SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py` |
-| static drop per rail | at most 2% | 1.92% (VDD) and 1.85% (VSS) scaled to 75 mW from the placed design's 30 mW; an estimate before routing, with M5 straps of 0.312 um at 2.7 um (commit 3148907) | `flow/ir_estimate.tcl` |
-| signal layers | M1 to M7 | set for routing; detailed route not finished | runs/005_detailed_route.rst |
-| sign-off | SIGNOFF PASS | not run whole yet | |
+| static drop per rail | at most 2% | pass | sign-off `ir` |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off `drc` and `lvs` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses pending | runs/signoff_route.txt |
 
 ## Layout of the repository
 
@@ -73,6 +76,6 @@ make ci
 It runs sign-off's function checks (lock, design, bench, coverage, mutants), the model's unit tests, the four-state simulation, the simulation at `LANES` 5, 9 and 13, the flow through placement with the floorplan and scan check, the SLVT share, and `signoff run --early` on the placed database.
 Each of the project's own checks is also run once on a bad input, where it must fail.
 
-`make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, routing and finishing to the GDS (not yet completed on this design, see Status).
-`make signoff` rebuilds from an empty build folder and runs the whole `signoff run`.
+`make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours on 12 threads).
+`make signoff` rebuilds from an empty build folder, runs the whole `signoff run` with `--record`, and then the project's own checks on the final database (scan shift, region utilization, clock report at SS and FF, SLVT share, floorplan, four-state and `LANES` runs).
 `build/` may be a link to a folder outside the checkout.
