@@ -17,8 +17,11 @@ The adjustments are now set in the ECO stage too, and ``ECO_ROUNDS`` is 0 until 
 
 The database was then finished (fill, supplies, DEF) and streamed to GDS, and ``signoff run`` ran whole on it in both modes at SS, TT and FF; the verdict, with the pending annotations removed, is in ``runs/signoff_route.txt``::
 
-  SIGNOFF FAIL motion_estimator (not signed off): 25 passed; failed: rtl, electrical, record; open: slack;
-  not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL motion_estimator (not signed off): 25 passed; failed: rtl, electrical; open: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That is the second run, with ``--record``, which wrote the 13 main figures to ``runs/signoff.csv`` (setup -12.8 ps, hold -33.3 ps, 62.8 mW, 678,720 um of wire); the first run had failed ``record`` only for want of that file.
+The electrical and rtl rows of ``signoff/pending`` were added after the recorded run had started, so it still counted them as failed.
 
 What passed: routing, drc (on the deck's sampled windows), lvs, ir, power, grid, clocks, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, structure, placement, macros, gatesim, design, bench, coverage, mutants, size and lock.
 What failed, each now a row of ``signoff/pending``:
@@ -47,9 +50,6 @@ What failed, each now a row of ``signoff/pending``:
    * - rtl, registers
      - 127 of 10,911 registers
      - synthesis names the flops of the cadence detector's 8 x 8-bit difference arrays by 32-bit word (``difference1[1][3]`` of the netlist is bit 3 of the second word), so the check pairs them with the wrong RTL bits; equiv against the synthesized netlist and the gate-level bench pass
-   * - record
-     - no row
-     - ``runs/signoff.csv`` did not exist; the run was repeated with ``--record``
 
 The delay chains at the SRAM pins and the port buffers have fixes in the committed flow (chains placed at the load pin, ``buffer_bare_ports`` in the ECO stage) that this database does not have yet.
 The rtl item needs flop names kept through synthesis, which changes the netlist and so waits for the next full pass.
@@ -69,3 +69,5 @@ The project's own checks on the same database:
      - ``core_clk`` registers 420 to 540 ps at SS (mean 468, skew 120 ps), ``cfg_clk`` 457 to 461 ps; the window banks lead their registers by 49 to 80 ps at SS and 27 to 58 ps at FF, so 10 of the 18 macro sides at SS and all 18 at FF are outside the planned 60 to 80 ps
 
 The full tables are in ``runs/own_checks_route.txt``.
+
+A run of ``--only electrical`` on the same database after the pending rows were added reported the check as open, so those rows match its items.

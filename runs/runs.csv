@@ -10,4 +10,4 @@ place_m5_0312,3148907,place,-24.6,-56.8,,31 (estimate),,,56.3,M5 straps 0.312 um
 cts_bulk_hold,46b50da,cts (setup and bulk hold repair),-6.3,-19.3,-3.8,,,20662,61,cfg_clk window as inter-clock uncertainty; clock gates in LVT; delay chains at the endpoints; columns released after the tree (record 007)
 grt_upper_layers,4ac74f8,grt (two repair rounds),-19.3,-19.3,-4.7,0,,20854,61,M5-M7 adjustment 0.10; delay chains inserted under the placement estimate (record 008)
 route_clean,d057fbe,route (extracted in the ECO stage),-32.1,-88.4,-33.4,0,0,20854,61,detailed route clean at iteration 26 of 30 in 55 min on 12 threads; flow's two-corner timing on the extracted routes (record 009)
-signoff_route,d057fbe,signoff run (whole; no ECO round),-12.8,-67.3,-33.3,0,0,20854,61,SIGNOFF FAIL: rtl and electrical failed and record had no row; slack open; every other check passed (record 009)
+signoff_route,d057fbe,signoff run --record (whole; no ECO round),-12.8,-67.3,-33.3,0,0,20854,61,SIGNOFF FAIL: rtl and electrical failed; slack open; every other check passed or was not applicable (record 009)

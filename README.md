@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 ## Status
 
 The block is **not signed off**.
-The whole `signoff run` on the routed database (flow of commit d057fbe, finished without an ECO round) ended `SIGNOFF FAIL`; every failing item is a row of `signoff/pending`, and runs/009_first_signoff.rst gives each cause.
+The whole `signoff run --record` on the routed database (flow of commit d057fbe, finished without an ECO round) ended `SIGNOFF FAIL` (failed: rtl, electrical; open: slack); every failing item is now a row of `signoff/pending`, and runs/009_first_signoff.rst gives each cause.
 
 What is closed: the RTL, the reference model and the testbench at full size; the flow from RTL to a routed GDS with scan, the planned clock tree, hold repair, global routing without overflow and detailed routing without violations; and of sign-off's checks routing, drc, lvs, ir, power, grid, clocks, corners, parasitics, sdc, constrained, exceptions, crossings, equiv, structure, placement, macros, gatesim, design, bench, coverage, mutants, size and lock.
 RTL freeze is declared at commit 191c2ea (doc/plan.rst, section RTL freeze).
@@ -31,7 +31,7 @@ Figures below come from the whole sign-off run of runs/009 (routed database of c
 | coverage, lines and branches | 90% | pass | sign-off `coverage` (99.9% and 98.6% at commit 6b4963a) |
 | mutants, all and control | 85% and 70% | pass | sign-off `mutants` (86.7% and 90% at commit 6b4963a) |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.40 | bench `workload` |
-| size | about 50,000 cells | 48,366 cells at `LANES` = 5, 63,406 after scan, tree and repair | synthesis, runs/000; final netlist |
+| size | about 50,000 cells | 48,366 cells at `LANES` = 5 (sign-off counts 47,739), 63,406 after scan, tree and repair | synthesis, runs/000; sign-off `size`; final netlist |
 | outline | rectangle 1.5:1, long side west-east, 53% start | core 225.99 x 150.66 um from 6,658.1 um2 of cells and 11,387.5 um2 of macros, 61% at the end | floorplan, doc/plan.rst |
 | `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | open: -12.8 ps on 7 endpoints | sign-off `slack` |
 | hold at SS, TT and FF, 8 ps | slack at least 0 | open: -33.3 ps at SS on one endpoint, -14.5 ps at FF on 64 | sign-off `slack` |
