@@ -13,7 +13,7 @@ The router started from 25,909 violations and ended clean at its 26th iteration,
 
 Extracted with the kit's rules in the ECO stage, the routed design read -32.1 ps setup at SS and -33.4 ps hold at FF in the flow's two-corner session.
 The first ECO round (sizing, hold delays, port buffers and ``repair_design``, then the touched nets routed again) was stopped after 23 minutes in its incremental global route, which ran maze routing in a session without the layer adjustments of record 008.
-The adjustments are now set in the ECO stage too, and ``ECO_ROUNDS`` is 0 until a round has completed.
+The adjustments are now set in the ECO stage too, but a second try with them, on a copy of the routed database, was still in the same step after 10 minutes with 3,611 nets to route again, so the reroute of the touched nets needs another approach, and ``ECO_ROUNDS`` is 0 until a round has completed.
 
 The database was then finished (fill, supplies, DEF) and streamed to GDS, and ``signoff run`` ran whole on it in both modes at SS, TT and FF; the verdict, with the pending annotations removed, is in ``runs/signoff_route.txt``::
 
