@@ -68,7 +68,10 @@
       "+test=film32",
       "+test=film22",
       "+test=streams",
-      "+test=range"
+      "+test=range",
+      "+test=region_sums",
+      "+test=vertical_range",
+      "+test=reset_queue"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,7 +48,7 @@ First review
      - A candidate clamped at +96 with lane +4 gave a winner of +100.
      - medium
      - Candidate centres are clamped to ``96 - h`` pixels, and a span never needs more than 13 word columns.
-     - ``range``, with an assertion on every output vector
+     - ``range`` (horizontal bound), ``vertical_range`` (vertical bound), with an assertion on every output vector
    * - 7
      - A register write or ``cfg_rst_n`` in mid-pass changed the penalties and the picture width between slots.
      - medium
@@ -122,3 +122,18 @@ Second review
      - medium
      - Lock and phase of every region are latched per stream at the statistics pass header and used by all passes of that field.
      - ``film22``, ``film32``
+
+Coverage of the range limit and the tie rule
+--------------------------------------------
+
+The ``range`` run of first-review finding 6 reached the horizontal bound but not the vertical one.
+Its winners lie at ``vy`` = +8 and -8, but no candidate clamped to +8 ever won alone, because another candidate offered the same vector at no higher cost, so a vertical clamp at +12 instead of +8 left every output word unchanged.
+The ``vertical_range`` run now gives a temporal, temporal-right or update candidate beyond the bound in field-pair mode as the only candidate at the true motion without a penalty, at +8 in one pass and -8 in the other.
+The clamps of the above, above-right and left candidates cannot be reached at the ports, because they act on winners, which are already inside the range, and a converted winner stays inside it.
+For the same reason update 0 never reaches the lower bound and update 1 never reaches the upper one.
+The vertical bound of 16 in woven mode is not run.
+
+Equal costs go to the lower candidate index, and no run exercised this rule at the winner's own index.
+No traffic can, because each index is evaluated once per block and the zero candidate replaces the winner at the start of every block.
+A change of the rule that acts only when the two indices are equal therefore gives the same output words.
+Equal costs of two different indices do occur in both slot orders, in ``range`` and ``vertical_range`` among others, and those runs pass.

@@ -438,6 +438,117 @@ def streams():
     return case, ""
 
 
+# adds a fixed 4 x 8 tile, summing to total, to every block of the chosen fields
+class Nudge:
+
+    def __init__(self, content, fields, total):
+        self.content, self.fields = content, fields
+        tile = np.zeros(32, np.int32)
+        tile[:total // 8] = 8
+        tile[total // 8] = total % 8
+        self.tile = tile.reshape(4, 8)
+
+    def render(self, n, lines, pixels):
+        field = self.content.render(n, lines, pixels)
+        if not self.fields(n):
+            return field
+        return (field + self.tile[np.ix_(lines % 4, pixels % 8)]).astype(np.uint8)
+
+
+def region_sums():
+    case = Case("region_sums")
+    tall, small = (16, 3), (16, 1)
+    motions = ((7, 2), (-9, 1), (5, -2), (11, 3), (-6, 2), (4, -3), (-10, 1), (8, 2))
+    # levels up to 200, so that a nudge of up to 8 never wraps
+    films = [Film(texture(730 + k, radius=2, high=200), dx, dy, 3, k % 5)
+             for k, (dx, dy) in enumerate(motions)]
+
+    # the repeated field of each region sums to 252, 4 below the step from history entry 1 to 2
+    def repeated(film):
+        return lambda n: (n + film.offset) % 5 == 2
+
+    scenes = {}
+    for size in (tall, small):
+        scenes[size] = Scene(*size, films[0])
+        for region, film in enumerate(films):
+            scenes[size].add(Nudge(film, repeated(film), 128), (2 * region, 2 * region + 1))
+            scenes[size].add(Nudge(film, repeated(film), 124), (2 * region + 1, 2 * region + 2))
+
+    # region 22 sums to 100 whatever bit 2 of its register held before
+    still = Moving(texture(740, high=200), 0, 0)
+    scenes[tall].add(still, (12, 13), (2, 3))
+    scenes[tall].add(Nudge(still, lambda n: n == 0, 100), (13, 14), (2, 3))
+
+    case.write(PICTURE0, picture(*tall, 2, 1))
+    film_thresholds(case, repeat_max=1, motion_min=4, frame_max=1)
+    stream = Stream(case, 0, scenes, seed=11)
+    first = stream.run(0, 0, 1, tall, at_row={1: lambda: case.write(PICTURE0, picture(*small, 2, 1))})
+    passes = [first] + [stream.run(n, 0, 1, small) for n in range(1, 8)]
+    locked = stream.run(8, 0, 1, small)
+
+    sums = Counter()
+    for n, results in enumerate(passes):
+        for r in results:
+            sums[n, r.region] += r.differences[1]
+    require(sums[0, 22] == 100, f"region 22 sum {sums[0, 22]}")
+    for region, film in enumerate(films):
+        fields = [n for n in range(1, 8) if repeated(film)(n)]
+        require(fields and all(sums[n, region] == 252 for n in fields),
+                f"repeated fields of region {region}: {[sums[n, region] for n in fields]}")
+        moving = [sums[n, region] >> 7 for n in range(8) if not repeated(film)(n)]
+        require(min(moving) > 4, f"moving fields of region {region}: {moving}")
+    require(row_locks(locked) == {region: LOCK_32 for region in range(8)}, f"locks {row_locks(locked)}")
+    return case, "eight regions locked 3:2 with repeated fields at 252"
+
+
+# the clamped candidate is the only one at the true motion without a penalty
+def vertical_range():
+    case = Case("vertical_range")
+    size = width, height = 16, 4
+    other = 16
+    case.write(PICTURE0, picture(*size, 2, 1))
+    case.write(PENALTY0, other | other << 8 | other << 16)
+    case.write(PENALTY1, other << 8 | other << 24)
+    # rows whose reference lines lie inside the picture
+    for sign, seed, rows in ((1, 80, (0, 1)), (-1, 81, (2, 3))):
+        content = Moving(texture(seed), 0, -8 * sign)
+        stream = Stream(case, 0, {size: Scene(width, height, content)}, seed=seed)
+        truth = content.field_vector(0)
+
+        def temporal(column, row, sign=sign, rows=rows, truth=truth):
+            if row == rows[0] and column % 2 == 0:
+                return pack_vector(truth[0], sign * (9 + column // 2 % 4), FIELD_PAIR)
+            return 0
+
+        # update 1 instead of update 0 goes without a penalty in the -8 pass
+        hooks = {3: lambda: case.write(PENALTY1, other << 8 | other << 16)} if sign > 0 else None
+        results = stream.run(50 + seed, 0, 0, size, temporal, at_row=hooks)
+        update = 6 if sign > 0 else 7
+        for row, expected in ((rows[0], {0: 3, 1: 4, 2: 3, 3: 4}), (rows[1], {1: update, 3: update})):
+            for r in results:
+                if r.row == row and r.column % 4 in expected and r.column < width - 1:
+                    require((r.vx, r.vy) == truth and r.index == expected[r.column % 4],
+                            f"vertical_range: block ({r.column}, {r.row}) won by candidate {r.index} "
+                            f"at {(r.vx, r.vy)}")
+    return case, "temporal, temporal right and update candidates clamped to +-8"
+
+
+def reset_queue():
+    case = Case("reset_queue")
+    size = (5, 1)
+    contents = [Moving(texture(750 + k), 3 * k - 6, 1) for k in range(5)]
+    case.write(PICTURE0, picture(*size, 1, 1))
+    stream = Stream(case, 0, {size: region_scene(*size, 1, contents)}, seed=12)
+    stream.run(0, 0, 0, size)
+    for n in range(1, 6):
+        case.core_reset()
+        stream.run(n, 0, 0, size)
+    resets = [event for event in case.events if event[0] == 3]
+    require(len(resets) == 5 and all(case.expected[event[2] - 1][1] for event in resets),
+            "reset_queue needs five core resets, each after a row end")
+    return case, "five core resets after rows of five blocks"
+
+
 MAKERS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -448,6 +559,9 @@ MAKERS = {
     "film22": film22,
     "streams": streams,
     "range": range_case,
+    "region_sums": region_sums,
+    "reset_queue": reset_queue,
+    "vertical_range": vertical_range,
     "lanes5_range": lambda: range_case("lanes5_range", 5),
     "lanes9_range": lambda: range_case("lanes9_range", 9),
     "lanes13_range": lambda: range_case("lanes13_range", 13),

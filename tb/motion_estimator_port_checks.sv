@@ -58,6 +58,7 @@ module motion_estimator_port_checks (
     core_edges = 0;
     cfg_edges = 0;
     have_previous_vector = 0;
+    queue_clear = 0;
     row_width = 0;
     writes_open = 0;
     reads_open = 0;
@@ -92,6 +93,7 @@ module motion_estimator_port_checks (
   logic [516:0] pass_second;
 
   bit have_previous_vector;
+  bit queue_clear;
   logic [7:0] previous_column;
   logic [7:0] previous_row;
   logic previous_stream;
@@ -202,6 +204,17 @@ module motion_estimator_port_checks (
       else report("core_clk", core_edges, "vector_tvalid high while the core domain is in reset");
       have_previous_vector = 0;
     end
+
+    // a core reset clears the last flags of the whole output queue, and until a word waits for
+    // vector_tready only the output register is written, so vector_tlast is low between words
+    if (queue_clear && !vector_tvalid) begin
+      last_between_words : assert (!vector_tlast)
+      else report("core_clk", core_edges, "vector_tlast high without a word while no word has waited since the core reset");
+    end
+    if (vector_tvalid && !vector_tready)
+      queue_clear = 0;
+    if (core_in_reset)
+      queue_clear = 1;
 
     // stream stability
     if (core_edges > 2 && previous_fetch_tvalid && !previous_fetch_tready) begin

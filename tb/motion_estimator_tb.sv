@@ -10,6 +10,7 @@ module motion_estimator_tb;
 
   localparam real CFG_PHASE_NS = 0.020;
   localparam int CORE_RESET_CYCLES = 6;
+  localparam int SHORT_RESET_CYCLES = 1;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int INITIAL_RESET_CYCLES = 10;
 
@@ -26,6 +27,12 @@ module motion_estimator_tb;
   localparam int LONG_PAUSE_MIN = 20;
   localparam int LONG_PAUSE_MAX = 250;
   localparam int LONG_PAUSE_PERCENT = 25;
+
+  // reset_queue aims each core reset at the edge that pushes a row end into the third place of the
+  // output queue. That push cannot be seen at the ports, so the aim moves from -2 to +2 cycles over
+  // the five resets.
+  localparam int BLOCK_CYCLES = 40;
+  localparam int QUEUE_OFFSET_FIRST = -2;
 
   localparam logic [7:0] EVENT_WRITE = 8'h01;
   localparam logic [7:0] EVENT_READ = 8'h02;
@@ -162,6 +169,7 @@ module motion_estimator_tb;
   int seed;
   bit random_traffic;
   bit random_response_ready;
+  bit queue_at_reset;
 
   // progress and results
   int failure_count;
@@ -174,9 +182,12 @@ module motion_estimator_tb;
   int vector_transfers;
   int vectors_since_core_reset;
   int expect_pointer;
-  int core_low_edges;
+  longint core_fall_edge;
   bit reset_boundary_pending;
   int reset_boundary;
+  int core_resets_ahead;
+  int queue_resets;
+  longint held_word_edge;
 
   // register port agent
   typedef enum logic [1:0] {
@@ -363,6 +374,9 @@ module motion_estimator_tb;
         return;
       end
     end
+    for (int i = 0; i < event_count; i++)
+      if (event_words[i][95:88] == EVENT_CORE_RESET)
+        core_resets_ahead++;
     $display("case %s: %0d fetch beats, %0d vectors, %0d events", test_name, fetch_count, expect_count, event_count);
     loaded = 1;
   endtask
@@ -627,12 +641,27 @@ module motion_estimator_tb;
   endtask
 
   // resets
-  task automatic apply_core_reset(int boundary);
+  // the first queued word became valid one edge after its push, and the row end follows two block
+  // periods later, so the pin must fall before the edge two ahead of that push
+  task automatic place_queue_reset();
+    longint target;
+    target = held_word_edge + 2 * BLOCK_CYCLES - 3 + QUEUE_OFFSET_FIRST + queue_resets;
+    queue_resets++;
+    if (held_word_edge == 0 || core_edge_count >= target - 1) begin
+      fail($sformatf("core reset %0d of reset_queue cannot fall before edge %0d (held word at edge %0d)",
+                     queue_resets, target, held_word_edge));
+      return;
+    end
+    while (core_edge_count < target - 1)
+      wait_core_drive();
+  endtask
+
+  task automatic apply_core_reset(int boundary, int cycles);
     reset_boundary = boundary;
     reset_boundary_pending = 1;
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES)
+    repeat (cycles)
       @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -690,7 +719,10 @@ module motion_estimator_tb;
         EVENT_CORE_RESET: begin
           wait_register_port_idle();
           wait_core_drive();
-          apply_core_reset(int'(event_words[index][63:44]));
+          if (queue_at_reset)
+            place_queue_reset();
+          apply_core_reset(int'(event_words[index][63:44]), queue_at_reset ? SHORT_RESET_CYCLES : CORE_RESET_CYCLES);
+          core_resets_ahead--;
         end
         EVENT_CFG_RESET: register_queue.push_back('{kind: REQUEST_CFG_RESET, address: address, data: data,
                                                     strobes: 4'h0});
@@ -765,7 +797,10 @@ module motion_estimator_tb;
         pass_in_data[32*i +: 32] = $urandom;
       pass_in_valid = 1'($urandom);
       pass_in_tag = 4'($urandom);
-      vector_tready = random_traffic ? next_flow(ready_pattern) : 1'b1;
+      if (queue_at_reset && core_resets_ahead > 0 && vectors_since_core_reset >= 2)
+        vector_tready = 1'b0;
+      else
+        vector_tready = random_traffic ? next_flow(ready_pattern) : 1'b1;
     end
   endtask
 
@@ -796,14 +831,15 @@ module motion_estimator_tb;
       workload_vector_edge = core_edge_count;
   endtask
 
-  // the core enters reset on the second edge after the pin falls, so the expected words jump at the third
+  // the core enters reset on the second edge after the pin falls, however short the pulse, so the
+  // expected words jump at the third
+  always @(negedge core_rst_n)
+    core_fall_edge = core_edge_count;
+
   always @(posedge core_clk) begin
-    if (!core_rst_n)
-      core_low_edges++;
-    else
-      core_low_edges = 0;
-    if (core_low_edges == 3) begin
+    if (core_edge_count == core_fall_edge + 3) begin
       vectors_since_core_reset = 0;
+      held_word_edge = 0;
       if (reset_boundary_pending) begin
         expect_pointer = reset_boundary;
         reset_boundary_pending = 0;
@@ -811,6 +847,8 @@ module motion_estimator_tb;
     end
     if (core_edge_count > 2 && vector_tvalid && vector_tready)
       receive_vector();
+    if (core_edge_count > 2 && vector_tvalid && !vector_tready && held_word_edge == 0)
+      held_word_edge = core_edge_count;
     if (core_edge_count - last_progress_edge > longint'(STALL_CYCLES))
       fail($sformatf("watchdog: no transfer for %0d core_clk cycles", STALL_CYCLES));
   end
@@ -890,9 +928,12 @@ module motion_estimator_tb;
     vector_transfers = 0;
     vectors_since_core_reset = 0;
     expect_pointer = 0;
-    core_low_edges = 0;
+    core_fall_edge = 0;
     reset_boundary_pending = 0;
     reset_boundary = 0;
+    core_resets_ahead = 0;
+    queue_resets = 0;
+    held_word_edge = 0;
     register_busy = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
@@ -910,6 +951,7 @@ module motion_estimator_tb;
       void'($urandom(seed));
     random_traffic = test_name == "backpressure";
     random_response_ready = random_traffic || test_name == "registers";
+    queue_at_reset = test_name == "reset_queue";
     case_folder = {"tests/cases/", test_name};
     $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
 
