@@ -51,7 +51,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.hash
 	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 # floorplan, taps, pins and scan flops
-FLOORPLAN_SETTINGS := SYNTH_VT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BANK_CHANNEL VECTOR_CHANNEL \
+FLOORPLAN_SETTINGS := SYNTH_VT CORE_WIDTH CORE_HEIGHT CORE_MARGIN BANK_CHANNEL VECTOR_CHANNEL \
   PASS_COLUMN_MIN PASS_STAGE_WEST PASS_STAGE_EAST MACRO_HALO TAP_DISTANCE SCAN_CELL SCAN_EXCLUDE
 $(BUILD_DIR)/floorplan.hash: FORCE
 	$(call stamp,flow/floorplan.tcl flow/views.tcl flow/platform.tcl,$(FLOORPLAN_SETTINGS))
@@ -70,7 +70,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pdn.hash
 # global placement and scan chains
 GLOBAL_SETTINGS := SYNTH_VT SYNTH_DONT_USE PLACE_DENSITY SCAN_CELL SCAN_CHAINS SCAN_BAND
 $(BUILD_DIR)/global.hash: FORCE
-	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc,$(GLOBAL_SETTINGS))
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(GLOBAL_SETTINGS))
 
 $(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/global.hash
 	$(call run,4_1_global,$(OPENROAD) -no_init -exit flow/global_place.tcl)
@@ -78,7 +78,7 @@ $(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/global.hash
 # repair and detailed placement
 PLACE_SETTINGS := SYNTH_VT SYNTH_DONT_USE
 $(BUILD_DIR)/place.hash: FORCE
-	$(call stamp,flow/place.tcl flow/legalize.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc,$(PLACE_SETTINGS))
+	$(call stamp,flow/place.tcl flow/port_buffers.tcl flow/legalize.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_1_global.odb $(BUILD_DIR)/place.hash
 	$(call run,4_place,$(OPENROAD) -no_init -exit flow/place.tcl)

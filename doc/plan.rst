@@ -330,6 +330,32 @@ The handshake outputs are gated by the same synchronized reset, so the ports and
 The pass-through registers have no reset.
 Modes are ``func`` and ``shift``, where both clocks run at 10 ns with ``scan_enable`` high.
 
+Clock tree
+----------
+
+The tree is built from LVT buffers (BUFx12f, BUFx8 and BUFx4) with its wires estimated on M5, and the clock gates are turned to LVT before it is built, so that gated and free branches slow alike from FF to SS.
+The SRAM clock pins are left out of the build and hung afterwards, each behind a buffer of its own, on the root of its gated subtree.
+A gate whose registers lag the clock's mean by more than 30 ps is upsized.
+
+The tree builder balances the gated subtrees against the free-running trunk only coarsely.
+After it, the leaf nets (the nets at register clock pins) are balanced: a leaf whose registers arrive earlier than the 80th percentile of all leaf means gets BUFx4 delay buffers at its driver's input, and where every leaf under a gate is early the buffers go in front of the gate.
+The target is a percentile, not the latest leaf, so that the few leaves behind two levels of gating are not chased.
+Buffers of the tree's own kind are used so that the added delay tracks the tree from SS to FF.
+
+The skew limit on ``core_clk``'s registers is 80 ps at SS and 50 ps at FF.
+The balance works in steps of one buffer (about 36 ps at SS), so leaves end within half a step of the target, and the few late leaves behind two levels of gating sit about one more step above it; the SS limit allows for both, and the FF limit scales it by the ratio of the tree's FF and SS delays (about 0.6).
+Hold is what the limit protects: every path shorter than the skew between its ends needs delay cells, and a direct flop-to-flop hop covers only about 20 ps at FF unaided (clock-to-output of about 31 ps with the early derate, less 8 ps of uncertainty).
+Setup does not set it.
+The longest paths, from the span aligners to the SAD lanes, take about 850 ps from clock edge to data at SS, which leaves about 45 ps for skew and routing after uncertainty, setup and derate, so they are repaired by the flow where the tree leaves the lanes' leaves early.
+After the tree the scan chains are ordered again by leaf (see Scan), so that most scan hops join two flops on one leaf net.
+
+A macro's lead is the mean clock arrival of the registers that drive its inputs less the macro's own arrival.
+The macros have a typical view only, so sign-off grows their 50 ps hold check by 10% to 55 ps at every corner, and the hold uncertainty adds 8 ps.
+A launching flop's clock-to-output covers part of that (about 63 ps at SS and 31 ps at FF with the early derate), and the 5% derate on the clock branches that the flop and the macro do not share takes up to about 15 ps at SS and 8 ps at FF.
+The lead must therefore be at least 15 ps at SS and 40 ps at FF, or the inputs need delay cells.
+It must not exceed 120 ps, because the inputs' setup pays for it.
+``scripts/clock_report.tcl`` holds the tree to the skew limits and every macro's input lead to these bounds.
+
 Floorplan
 ---------
 
@@ -345,13 +371,14 @@ Floorplan
     +-------+--------------------------------------------+-----+
     south: vector and register pins, clocks, resets, scan
 
-The core is a rectangle of aspect 1.5:1 with the long side west to east, sized for 53% starting utilization from the first synthesis.
+The core is a rectangle of aspect 1.5:1 with the long side west to east, 225.99 x 150.66 um inside a die of 230.31 x 154.98 um (35,693 um2, under the specification's 35,700 um2).
+The outline was sized for 53% starting utilization at the RTL freeze and is fixed from then on, so a later synthesis changes the utilization, never the outline.
 The window banks stand flush with the north edge in three mirrored pairs, the even bank in MY and the odd one in R0, so that their pins face a channel of about 25 um.
 That channel holds its field's staging buffer, write drivers, read-data registers and aligner.
 The SAD array spans the band under the three pairs.
 The vector memories stand side by side at the south-west corner with their pins facing a channel between them, and the cadence history stands at the south-east corner with its pins toward the centre.
 The pass-through's first stage is placed along the west edge and its second along the east edge, and the crossing runs on M6 over the banks, which block only M1 to M4.
-The macros are clocked about 60 to 80 ps ahead of their interface registers, because their inputs need about 55 ps of hold and the read path has about 190 ps to spare.
+The macros are clocked ahead of the registers that drive their inputs, by the lead derived under Clock tree.
 
 Power grid and layers
 ---------------------
@@ -364,6 +391,8 @@ Scan
 ----
 
 Every flop but the reset synchronizers is a scan flop, stitched by location after placement into 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``.
+Once the tree is built each chain is ordered again with the same flops: the flops of one leaf net follow each other, and the leaves follow a nearest-neighbour path from the chain's start.
+Only the hops between leaves then see clock skew.
 Clock gates take ``scan_enable`` on their test enable.
 
 Sizing parameter
@@ -392,6 +421,9 @@ The counts below are of all cells of the flat netlist from the flow's synthesis 
 Every count is above the estimate, so ``LANES`` is 5.
 At 5 lanes the present RTL synthesizes to 57,920 cells without the clock gates of the cadence sums and the staging stores and to 48,366 with them.
 The model generates every case at the same default (``DESIGN_LANES``), and the range cases at 5, 9 and 13 lanes cover the other values.
+
+The specification's sign-off ceiling is 100,000 cells, twice the estimate, because synthesis settings alone move a count by up to half.
+The ceiling does not replace the estimate: ``LANES`` is still chosen against about 50,000 cells, and neither padding nor a cut in function is used to approach it.
 
 RTL freeze
 ----------

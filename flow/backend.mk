@@ -12,9 +12,9 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # clock tree with its SRAM, gate and cfg_clk balance
-TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP GATE_LAG_MAX GATE_SIZES
+TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP GATE_LAG_MAX GATE_SIZES LEAF_TARGET_SHARE LEAF_DELAY_STEP GATE_DELAY_STEP
 $(BUILD_DIR)/tree.hash: FORCE
-	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(TREE_SETTINGS))
+	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(TREE_SETTINGS))
 
 $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 	$(call run,5_1_tree,$(OPENROAD) -no_init -exit flow/cts.tcl)
@@ -22,7 +22,7 @@ $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 # repair at both corners on the built tree
 CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
 $(BUILD_DIR)/cts.hash: FORCE
-	$(call stamp,flow/cts_repair.tcl flow/hold_delays.tcl flow/legalize.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(CTS_SETTINGS))
+	$(call stamp,flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_delays.tcl flow/legalize.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
@@ -30,7 +30,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 # global route and repair on its parasitics
 GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
 $(BUILD_DIR)/grt.hash: FORCE
-	$(call stamp,flow/global_route.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(GRT_SETTINGS))
+	$(call stamp,flow/global_route.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(GRT_SETTINGS))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/grt.hash
 	$(call run,6_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
@@ -43,11 +43,10 @@ $(BUILD_DIR)/route.hash: FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-# timing ECO on the routed database: extraction, repair, legalization and routing of
-# the touched nets, in rounds
-ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS ECO_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE
+# timing ECO on the routed database: threshold swaps on the extracted routes
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_SETUP_RESERVE
 $(BUILD_DIR)/eco.hash: FORCE
-	$(call stamp,flow/eco.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc,$(ECO_SETTINGS))
+	$(call stamp,flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
 	$(call run,7_eco,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)

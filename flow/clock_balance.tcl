@@ -18,22 +18,6 @@ foreach name [lsort [dict keys $sram_clocks]] {
   delay_sram_clock $name 1
 }
 estimate_parasitics -placement
-for {set round 0} {$round < 2} {incr round} {
-  set changed 0
-  foreach name [lsort [dict keys $sram_clocks]] {
-    lassign [sram_lead $name] lead count macro
-    puts [format "sram lead: %s %.1f ps ahead of %d registers (clock pin %.1f ps)" $name $lead $count $macro]
-    set extra [expr {int(round(($lead - $::env(SRAM_LEAD_TARGET)) / $::env(SRAM_DELAY_STEP)))}]
-    if {$lead > $::env(SRAM_LEAD_MAX) && $extra > 0} {
-      delay_sram_clock $name $extra
-      set changed 1
-    }
-  }
-  if {!$changed} {
-    break
-  }
-  estimate_parasitics -placement
-}
 
 # clock gates: the kit's ICGx1 of the RTL drives the wire to its subtree's root with a slow
 # edge, which made the large field subtrees lag the rest of core_clk by over 100 ps; a gate
@@ -59,6 +43,154 @@ foreach size $::env(GATE_SIZES) {
   estimate_parasitics -placement
   set core_mean [mean [clock_arrivals core_clk]]
 }
+
+# core_clk leaves: the tree builder balanced the gated subtrees against the free-running
+# trunk only coarsely (leaf means spread from 430 to 500 ps at SS, two groups 50 ps apart),
+# and every register pair across that spread paid it in hold repair. A leaf net whose
+# registers' mean arrival lies more than half a step under the target gets delay buffers
+# of the tree's own kind at its driver's input, so the added delay tracks the tree over
+# corners; where every leaf under a clock gate is early, the buffers go in front of the
+# gate instead, once. The target is the LEAF_TARGET_SHARE quantile of the leaf means,
+# so that the few late leaves are not chased.
+proc leaf_means {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {net times} $leaves {
+    dict set means $net [list [mean $times] [llength $times]]
+  }
+  return $means
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the clock input pin of a leaf driver (a clock buffer or a clock gate)
+proc driver_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc delay_clock_pin {iterm count tag} {
+  set inst [$iterm getInst]
+  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    insert_buffer -net [$net getName] -load_pins [get_pins $pin_name] -buffer_cell $::balance_buffer \
+      -buffer_name ${tag}_[incr ::leaf_buffers]
+  }
+}
+
+proc leaf_target {share} {
+  set sorted [lsort -real [lmap {net entry} [leaf_means] { lindex $entry 0 }]]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
+proc steps {value rounding} {
+  expr {$rounding eq "floor" ? int(floor($value)) : int(round($value))}
+}
+
+# a buffer in front of a gate delays its subtree by about twice what one in front of a leaf
+# buffer does, because it also slows the gate's input edge; the first round rounds down
+# with both steps so that no leaf overshoots, and later rounds add leaf buffers alone,
+# rounded to the nearest step
+proc balance_leaves {target gate_step leaf_step rounding with_gates} {
+  set means [leaf_means]
+  set by_gate {}
+  dict for {net entry} $means {
+    set driver [net_driver $net]
+    set gate ""
+    set walk $driver
+    for {set depth 0} {$depth < 8 && $walk ne ""} {incr depth} {
+      if {[string match ICG* [[$walk getMaster] getName]]} {
+        set gate [$walk getName]
+        break
+      }
+      set input [[driver_input $walk] getNet]
+      set walk ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set walk [$iterm getInst]
+        }
+      }
+    }
+    dict lappend by_gate $gate [list $net [lindex $entry 0] $driver]
+  }
+  set gate_delay {}
+
+  # whole gated subtrees first
+  if {$with_gates} {
+    dict for {gate leaves} $by_gate {
+      if {$gate eq ""} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+      set count [steps [expr {($target - $latest) / $gate_step}] floor]
+      if {$count > 0} {
+        delay_clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK] $count clock_gate_delay
+        dict set gate_delay $gate [expr {$count * $gate_step}]
+      }
+    }
+  }
+
+  # then single leaves, by what is still missing
+  dict for {gate leaves} $by_gate {
+    set already [expr {[dict exists $gate_delay $gate] ? [dict get $gate_delay $gate] : 0}]
+    foreach leaf $leaves {
+      lassign $leaf net mean driver
+      set count [steps [expr {($target - $mean - $already) / $leaf_step}] $rounding]
+      if {$count > 0 && $driver ne ""} {
+        delay_clock_pin [driver_input $driver] $count clock_leaf_delay
+      }
+    }
+  }
+}
+
+set leaf_buffers 0
+set leaf_target [leaf_target $::env(LEAF_TARGET_SHARE)]
+balance_leaves $leaf_target $::env(GATE_DELAY_STEP) $::env(LEAF_DELAY_STEP) floor 1
+estimate_parasitics -placement
+puts [format "leaf balance: target %.1f ps, %d delay buffers" $leaf_target $leaf_buffers]
+foreach round {1 2} {
+  set before $leaf_buffers
+  balance_leaves $leaf_target $::env(GATE_DELAY_STEP) $::env(LEAF_DELAY_STEP) round 0
+  estimate_parasitics -placement
+  puts [format "leaf balance: round %d, %d more delay buffers" $round [expr {$leaf_buffers - $before}]]
+}
+
+# SRAM leads, once the registers around them have their final arrivals
+for {set round 0} {$round < 2} {incr round} {
+  set changed 0
+  foreach name [lsort [dict keys $sram_clocks]] {
+    lassign [sram_lead $name] lead count macro
+    puts [format "sram lead: %s %.1f ps ahead of %d registers (clock pin %.1f ps)" $name $lead $count $macro]
+    set extra [expr {int(round(($lead - $::env(SRAM_LEAD_TARGET)) / $::env(SRAM_DELAY_STEP)))}]
+    if {$lead > $::env(SRAM_LEAD_MAX) && $extra > 0} {
+      delay_sram_clock $name $extra
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+set core_mean [mean [clock_arrivals core_clk]]
 
 # cfg_clk: a chain of delay buffers at its root, sized from the delay of the first one,
 # until its registers' mean arrival comes within one step of core_clk's

@@ -4,28 +4,36 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 
-# slow and fast corners; the SRAMs have their typical view in both, the fast corner's
-# under a library name of its own because a second library of one name is dropped
+# slow and fast corners, and the typical one where a stage asks for it; the SRAMs have their
+# typical view in every corner, under a library name of its own in each, because a second
+# library of one name is dropped
 suppress_message STA 1212
 suppress_message STA 1111
+if {![info exists flow_corners]} {
+  set flow_corners {slow fast}
+}
+set corner_kits {slow SS typical TT fast FF}
 file mkdir $build/lib
-set fast_sram_libs {}
-foreach lib $sram_libs {
-  set master [file rootname [file tail $lib]]
-  set copy $build/lib/${master}_fast.lib
-  set text [read [set channel [open $lib]]]
-  close $channel
-  set channel [open $copy w]
-  puts -nonewline $channel [regsub {library\s*\(\s*(\w+)\s*\)} $text {library (\1_fast)}]
-  close $channel
-  lappend fast_sram_libs $copy
-}
-define_corners slow fast
-foreach lib [concat [cell_libraries SS] $sram_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [cell_libraries FF] $fast_sram_libs] {
-  read_liberty -corner fast $lib
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  set kit [dict get $corner_kits $corner]
+  foreach lib [cell_libraries $kit] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $sram_libs {
+    if {$corner eq "slow"} {
+      read_liberty -corner $corner $lib
+      continue
+    }
+    set master [file rootname [file tail $lib]]
+    set copy $build/lib/${master}_$corner.lib
+    set text [read [set channel [open $lib]]]
+    close $channel
+    set channel [open $copy w]
+    puts -nonewline $channel [regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)"]
+    close $channel
+    read_liberty -corner $corner $copy
+  }
 }
 
 proc report_corner_timing {file} {

@@ -8,6 +8,10 @@ source flow/clock_report.tcl
 source flow/legalize.tcl
 release_columns
 
+# scan chains by clock leaf
+source flow/scan_reorder.tcl
+scan_reorder::reorder
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -17,7 +21,7 @@ report_clock_latencies $build/reports/cts_latency.txt
 
 # setup at both corners, then hold; func mode times the scan inputs too, and shift mode
 # differs only in the scan enable, which is constant in both
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
 legalize
 if {$::env(HOLD_REPAIR)} {
   source flow/hold_delays.tcl

@@ -31,15 +31,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# the core outline is frozen at the RTL freeze (53% of the frozen netlist's cells and
+# macros, 1.5:1); the utilization is whatever the present netlist gives inside it
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
-puts [format "core %.3f x %.3f um from %.1f um2 of cells and %.1f um2 of macros" $core_width $core_height $cell_area $macro_area]
+puts [format "core %.3f x %.3f um: %.1f um2 of cells and %.1f um2 of macros, utilization %.3f" $core_width $core_height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \

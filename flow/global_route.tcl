@@ -32,7 +32,7 @@ report_corner_timing $reports/grt_pre_repair.txt
 for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
   if {$::env(HOLD_REPAIR)} {
     insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) grt$round 1
     estimate_parasitics -global_routing

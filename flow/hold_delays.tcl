@@ -1,6 +1,6 @@
 # Hold repair in bulk. repair_timing -hold fixes one endpoint a pass and took longer
 # than the stage could allow on the thousands of scan inputs and port registers, so
-# every endpoint short of the margin at the fast corner gets a chain of delay cells in
+# every endpoint short of the margin at either corner gets a chain of delay cells in
 # front of its pin, sized from the cells' fast-corner delay, and only as long as the
 # endpoint's setup slack at the slow corner can pay for it. Loads of one net that need
 # the same chain share it.
@@ -44,7 +44,7 @@ proc chain_delay {chain} {
 
 proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200000 \
+  foreach path [find_timing_paths -path_delay min -group_path_count 200000 \
                   -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }

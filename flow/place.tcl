@@ -11,6 +11,8 @@ set_dont_use [lmap pattern $::env(SYNTH_DONT_USE) { get_lib_cells */$pattern }]
 # is freed while its buffer tree is built
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
+source flow/port_buffers.tcl
+buffer_bare_ports port_buffer
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
 global_connect

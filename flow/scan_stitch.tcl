@@ -100,6 +100,13 @@ foreach clock {core_clk cfg_clk} {
       [[lindex $members $index] findITerm SI] connect [$previous getNet]
     }
     move_port "scan_out\[$chain\]" [[[lindex $members end] findITerm QN] getNet]
+    # each flop keeps its chain and place as properties, for the reorder after the tree
+    set index 0
+    foreach inst $members {
+      odb::dbIntProperty_create $inst scan_chain $chain
+      odb::dbIntProperty_create $inst scan_index $index
+      incr index
+    }
     puts $report "chain $chain clock $clock length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
     incr chain
   }

@@ -4,8 +4,11 @@ export SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 export SYNTH_PARAMETERS ?=
 
 # floorplan
-export CORE_UTILIZATION ?= 0.53
-export CORE_ASPECT ?= 1.5
+# frozen outline: 53% starting utilization of the netlist at the RTL freeze (18,045.6 um2 of
+# cells and macros), 1.5:1; later netlists take whatever utilization they give inside it
+export CORE_WIDTH ?= 225.99
+export CORE_HEIGHT ?= 150.66
+export DIE_AREA_MAX ?= 35700
 export CORE_MARGIN ?= 2.16
 export BANK_CHANNEL ?= 25
 export VECTOR_CHANNEL ?= 10
@@ -43,6 +46,9 @@ export SRAM_LEAD_TARGET ?= 70
 export SRAM_DELAY_STEP ?= 25
 export GATE_LAG_MAX ?= 30
 export GATE_SIZES ?= x2 x4 x8DC
+export LEAF_TARGET_SHARE ?= 0.8
+export LEAF_DELAY_STEP ?= 18
+export GATE_DELAY_STEP ?= 40
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
 export HOLD_SETUP_RESERVE ?= 40
@@ -57,6 +63,7 @@ export GRT_REPAIR_ROUNDS ?= 2
 export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
-# timing ECO after routing; with no round the stage extracts, reports and passes the
-# routed database on
-export ECO_ROUNDS ?= 0
+# timing ECO on the routed database: threshold swaps only, which change no wire
+export ECO_ROUNDS ?= 3
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5

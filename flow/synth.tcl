@@ -53,6 +53,11 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$*dff* %i
 
+# register arrays become flops here, one word per element, so that each flop is named by
+# element and bit as in the RTL; left to synthesis, the cadence detector's differences were
+# merged into words of four elements, whose names the RTL comparison paired wrongly
+memory -nowiden
+
 # generic synthesis, one module at a time
 synth -top $top -run :fine -noabc
 keep_hierarchy $top %n

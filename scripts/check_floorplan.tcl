@@ -99,11 +99,14 @@ set core_area [expr {$core_width * $core_height}]
 set start [expr {($synth_area + $macro_area) / $core_area}]
 puts [format "core %.3f x %.3f um, utilization %.3f at the floorplan, %.3f placed" \
   $core_width $core_height $start [expr {$placed_area / $core_area}]]
-if {abs($start - $::env(CORE_UTILIZATION)) > 0.01} {
-  lappend problems [format "starting utilization %.3f, target %.2f" $start $::env(CORE_UTILIZATION)]
+# the outline is frozen: the core as set, and the die within the specification's area
+if {abs($core_width - $::env(CORE_WIDTH)) > 0.01 || abs($core_height - $::env(CORE_HEIGHT)) > 0.01} {
+  lappend problems [format "core %.3f x %.3f um, frozen outline %.2f x %.2f" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
 }
-if {abs($core_width / $core_height - $::env(CORE_ASPECT)) > 0.02} {
-  lappend problems [format "aspect %.3f, target %.2f with the long side west-east" [expr {$core_width / $core_height}] $::env(CORE_ASPECT)]
+set die_area [expr {[um [expr {[$die xMax] - [$die xMin]}]] * [um [expr {[$die yMax] - [$die yMin]}]]}]
+puts [format "die %.1f um2, at most %s" $die_area $::env(DIE_AREA_MAX)]
+if {$die_area > $::env(DIE_AREA_MAX)} {
+  lappend problems [format "die area %.1f um2 over %s" $die_area $::env(DIE_AREA_MAX)]
 }
 verdict utilization $problems
 

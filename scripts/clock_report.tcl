@@ -36,6 +36,11 @@ if {$database eq ""} {
 }
 set script [file normalize [info script]]
 
+# limits of doc/plan.rst (Clock tree)
+set skew_max {SS 80 FF 50}
+set lead_min {SS 15 FF 40}
+set lead_max 120
+
 proc fail {message} {
   puts "clock_report: $message"
   puts "CLOCK_REPORT FAIL"
@@ -246,6 +251,20 @@ foreach clock $clocks {
   }
 }
 
+# the plan's skew limit on core_clk's registers
+set problems {}
+set values {}
+dict for {inst value} $arrival {
+  if {[dict get $clock_of $inst] eq "core_clk" && ![[[$block findInst $inst] getMaster] isBlock]} {
+    lappend values $value
+  }
+}
+set skew [lindex [statistics $values] 4]
+puts [format "core_clk register skew %.1f ps, limit %.0f ps at %s" $skew [dict get $skew_max $corner] $corner]
+if {$skew > [dict get $skew_max $corner]} {
+  lappend problems [format "core_clk skew %.1f ps over %.0f" $skew [dict get $skew_max $corner]]
+}
+
 # by stall region
 puts ""
 puts [format "%-36s %-9s %6s %8s %8s %8s %8s  %s" "stall region" clock count min mean max skew macros]
@@ -308,7 +327,7 @@ foreach pin $macro_pins {
     lassign [statistics $values] count _ mean
     if {$count} {
       set lead [expr {$mean - [dict get $arrival $name]}]
-      if {$lead < 60 || $lead > 80} {
+      if {$side eq "in" && ($lead < [dict get $lead_min $corner] || $lead > $lead_max)} {
         incr outside
       }
       lappend row $count $mean $lead
@@ -320,6 +339,16 @@ foreach pin $macro_pins {
     expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}
   }]]
 }
-puts "lead is the registers' mean arrival less the macro's; the floorplan plans 60 to 80 ps, $outside sides outside that"
+puts [format "lead is the registers' mean arrival less the macro's; the inputs' lead must lie within %.0f to %.0f ps at %s, %d outside" \
+  [dict get $lead_min $corner] $lead_max $corner $outside]
+if {$outside} {
+  lappend problems "$outside macro input sides outside their lead"
+}
+
+if {[llength $problems]} {
+  puts "corner $corner: [join $problems {; }]"
+  puts "CLOCK_REPORT FAIL corner $corner"
+  exit 1
+}
 puts "corner $corner done"
 exit 0

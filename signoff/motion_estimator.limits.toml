@@ -103,3 +103,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 45
+
+# outline at RTL freeze: 53% starting utilization of the frozen netlist's
+# 18,045.6 um2 (cells and macros), 1.5:1, core 225.99 x 150.66 um, die 230.31 x 154.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 35700
