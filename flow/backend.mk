@@ -64,15 +64,27 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call run,6_gds,$(PYTHON_EXE) flow/stream_gds.py)
 
-# hand-off views, one openroad session for each corner's Liberty
+# hand-off views: GDS, abstract, netlists and SPEF, then the SDC of each mode and corner and
+# the Liberty of each corner, every corner in an openroad session of its own
 VIEWS_DIR := $(BUILD_DIR)/views
+.PHONY: views-check
 views: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/motion_estimator.gds
 	$(call run,views,$(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,views_func_ss,env VIEW_MODE=func VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+	$(call run,views_func_ff,env VIEW_MODE=func VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+	$(call run,views_shift_ss,env VIEW_MODE=shift VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
+	$(call run,views_shift_ff,env VIEW_MODE=shift VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/handoff_sdc.tcl)
 	$(call run,views_ss,env VIEW_CORNER=SS $(OPENROAD) -no_init -exit flow/handoff_liberty.tcl)
 	$(call run,views_ff,env VIEW_CORNER=FF $(OPENROAD) -no_init -exit flow/handoff_liberty.tcl)
 	@ls -l $(VIEWS_DIR)
+
+# every view read back by the tool that consumes it, then the same check on a truncated
+# abstract, which it must reject
+views-check:
+	scripts/views_readback.sh $(VIEWS_DIR)
+	scripts/views_readback.sh --self-test $(VIEWS_DIR)
 
 # every result from a clean build folder, the whole sign-off run and the project's own checks
 signoff:
