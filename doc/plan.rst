@@ -335,15 +335,16 @@ Clock tree
 
 The tree is built from LVT buffers (BUFx12f, BUFx8 and BUFx4) with its wires estimated on M5, and the clock gates are turned to LVT before it is built, so that gated and free branches slow alike from FF to SS.
 The SRAM clock pins are left out of the build and hung afterwards, each behind a buffer of its own, on the root of its gated subtree.
-A gate whose registers lag the clock's mean by more than 30 ps is upsized.
+A gate whose registers lag the clock's mean by more than 15 ps is upsized, which also brings forward the SRAMs that hang on it.
 
 The tree builder balances the gated subtrees against the free-running trunk only coarsely.
 After it, the leaf nets (the nets at register clock pins) are balanced: a leaf whose registers arrive earlier than the 80th percentile of all leaf means gets BUFx4 delay buffers at its driver's input, and where every leaf under a gate is early the buffers go in front of the gate.
 The target is a percentile, not the latest leaf, so that the few leaves behind two levels of gating are not chased.
 Buffers of the tree's own kind are used so that the added delay tracks the tree from SS to FF.
 
-The skew limit on ``core_clk``'s registers is 80 ps at SS and 50 ps at FF.
-The balance works in steps of one buffer (about 36 ps at SS), so leaves end within half a step of the target, and the few late leaves behind two levels of gating sit about one more step above it; the SS limit allows for both, and the FF limit scales it by the ratio of the tree's FF and SS delays (about 0.6).
+The skew limit on ``core_clk``'s registers is 80 ps at SS and 60 ps at FF.
+The balance works in steps of one buffer (about 36 ps at SS), so leaves end within half a step of the target, and the few late leaves behind two levels of gating sit about one more step above it; the SS limit allows for both.
+The balance is done at SS, and the tree does not shrink evenly toward FF: its cell-dominated branches speed up by about 0.6, but the field subtrees, which reach the north channel over long M5 wires, by only about 0.75, so the FF limit is 0.75 of the SS limit.
 Hold is what the limit protects: every path shorter than the skew between its ends needs delay cells, and a direct flop-to-flop hop covers only about 20 ps at FF unaided (clock-to-output of about 31 ps with the early derate, less 8 ps of uncertainty).
 Setup does not set it.
 The longest paths, from the span aligners to the SAD lanes, take about 850 ps from clock edge to data at SS, which leaves about 45 ps for skew and routing after uncertainty, setup and derate, so they are repaired by the flow where the tree leaves the lanes' leaves early.
@@ -354,6 +355,8 @@ The macros have a typical view only, so sign-off grows their 50 ps hold check by
 A launching flop's clock-to-output covers part of that (about 63 ps at SS and 31 ps at FF with the early derate), and the 5% derate on the clock branches that the flop and the macro do not share takes up to about 15 ps at SS and 8 ps at FF.
 The lead must therefore be at least 15 ps at SS and 40 ps at FF, or the inputs need delay cells.
 It must not exceed 120 ps, because the inputs' setup pays for it.
+The lead shrinks from SS to FF by about half, so the SRAMs that need delay buffers to come back from the gate's output (the vector memories and the cadence history) are set for 110 ps at SS.
+The window banks take the lead that their gated subtree gives, which is enough for banks 0 to 3; banks 4 and 5 hang on a gate whose own input arrives late, so their lead is short at FF and their inputs carry delay cells.
 ``scripts/clock_report.tcl`` holds the tree to the skew limits and every macro's input lead to these bounds.
 
 Floorplan

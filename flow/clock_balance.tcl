@@ -132,10 +132,21 @@ proc balance_leaves {target gate_step leaf_step rounding with_gates} {
   }
   set gate_delay {}
 
-  # whole gated subtrees first
+  # whole gated subtrees first, except where an SRAM hangs on the gate, which must keep
+  # its lead on the registers
+  set sram_gates {}
+  foreach name [dict keys $::sram_clocks] {
+    set walk [net_driver [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
+    while {$walk ne "" && ![string match ICG* [[$walk getMaster] getName]]} {
+      set walk [net_driver [[driver_input $walk] getNet]]
+    }
+    if {$walk ne ""} {
+      dict set sram_gates [$walk getName] 1
+    }
+  }
   if {$with_gates} {
     dict for {gate leaves} $by_gate {
-      if {$gate eq ""} {
+      if {$gate eq "" || [dict exists $sram_gates $gate]} {
         continue
       }
       set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]

@@ -42,12 +42,43 @@ proc chain_delay {chain} {
   return $total
 }
 
+# The port budgets refer to the register whose arrival is nearest the mean at every corner
+# at once. With both corners in one session that register can be clocked tens of ps after
+# the fast corner's mean, where sign-off, one corner at a time, takes one at the mean, so
+# paths from input ports get that offset on top of the margin.
+proc reference_offset {} {
+  set offset 0.0
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set times {}
+    foreach register [all_registers -clock_pins -clock $clock] {
+      if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $register] ref_name]]} {
+        lappend times [get_property $register arrival_min_rise]
+      }
+    }
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+      set offset [expr {max($offset, [get_property $pin arrival_min_rise] - $mean)}]
+    }
+  }
+  return $offset
+}
+
 proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
+  set offset [reference_offset]
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 200000 \
-                  -endpoint_path_count 1 -slack_max $margin] {
-    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+                  -endpoint_path_count 1 -slack_max [expr {$margin + $offset}]] {
+    set start [get_property $path startpoint]
+    set wanted $margin
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+      set wanted [expr {$margin + $offset}]
+    }
+    if {[get_property $path slack] < $wanted} {
+      lappend ends [get_full_name [get_property $path endpoint]] [expr {[get_property $path slack] - $wanted + $margin}]
+    }
   }
+  puts [format "hold delays %s: port paths take %.1f ps more for the reference register" $tag $offset]
 
   # chains by driving net and length
   set groups {}

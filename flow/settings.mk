@@ -41,10 +41,10 @@ export TOP_SUPPLY_LAYER ?= M9
 # clock tree
 export CTS_BUFFERS ?= x12f x8 x4
 export CLOCK_BALANCE_STEP ?= 12
-export SRAM_LEAD_MAX ?= 85
-export SRAM_LEAD_TARGET ?= 70
+export SRAM_LEAD_MAX ?= 120
+export SRAM_LEAD_TARGET ?= 110
 export SRAM_DELAY_STEP ?= 25
-export GATE_LAG_MAX ?= 30
+export GATE_LAG_MAX ?= 15
 export GATE_SIZES ?= x2 x4 x8DC
 export LEAF_TARGET_SHARE ?= 0.8
 export LEAF_DELAY_STEP ?= 18

@@ -37,7 +37,7 @@ if {$database eq ""} {
 set script [file normalize [info script]]
 
 # limits of doc/plan.rst (Clock tree)
-set skew_max {SS 80 FF 50}
+set skew_max {SS 80 FF 60}
 set lead_min {SS 15 FF 40}
 set lead_max 120
 
