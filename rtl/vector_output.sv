@@ -20,8 +20,9 @@ module vector_output #(
   logic [2:0]  fill_next;
   logic [2:0]  push_slot;
 
-  // port, word 0 is the output register
-  assign vector_tdata = word_data[0];
+  // port, word 0 is the output register; the word's reserved bits (63:62 and 31) are 0 by
+  // the interface and are driven as constants, so that no flop holds them
+  assign vector_tdata = {2'b00, word_data[0][61:32], 1'b0, word_data[0][30:0]};
   assign vector_tlast = word_last[0];
   assign vector_tvalid = holding & ~reset;
 
