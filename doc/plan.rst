@@ -434,5 +434,8 @@ RTL freeze
 The RTL is frozen at commit 191c2ea, the last change to ``rtl/``.
 From the freeze on, a change to the RTL needs a reason from a report, a review or a failing test, named in its commit and in a run record.
 
+One change has been made since: ``vector_output`` drives the vector word's reserved bits (63:62 and 31) as constant 0 instead of holding them in its queue (commit d49974b, record 012).
+Sign-off's ``rtl`` check flattens the RTL, where those flops are swept as constant, while the hierarchical synthesis kept them, so the two started differently in its random runs.
+
 At the freeze the flow's synthesis gives 48,366 cells, of which 6,658.1 um2 are standard cells and 11,387.5 um2 the nine SRAM macros.
 At 53% starting utilization and an aspect of 1.5:1 that makes a core of 225.99 x 150.66 um (34,047.7 um2), and with the 2.16 um margin a die of 230.31 x 154.98 um (floorplan stage of the flow, ``build/motion_estimator/logs/2_floorplan.log``).
