@@ -86,10 +86,11 @@ views-check:
 	scripts/views_readback.sh $(VIEWS_DIR)
 	scripts/views_readback.sh --self-test $(VIEWS_DIR)
 
-# every result from a clean build folder, the whole sign-off run and the project's own checks
+# every result from a clean build folder with the hand-off views, the whole sign-off run and
+# the project's own checks
 signoff:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) gds
+	$(MAKE) gds views
 	signoff run signoff/motion_estimator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) --record; \
 	verdict=$$?; \
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb && \

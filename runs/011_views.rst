@@ -1,7 +1,7 @@
 011 Hand-off views and their read-back
 ======================================
 
-The hand-off views were built by ``make views`` from the finished database that run record 009 signed off (flow of commit d057fbe, no ECO round).
+The hand-off views were built by ``make views`` from the finished database of run record 009 (flow of commit d057fbe, no ECO round).
 The database, its GDS, DEF and synthesis netlist were copied into a build folder of their own, and ``make`` was told to take the GDS as up to date (``-o``), so that only the views were made.
 The release views will come from the database that the flow rebuilds, and every figure below is one of the record 009 database.
 
