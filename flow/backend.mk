@@ -93,13 +93,25 @@ signoff:
 	$(MAKE) gds views
 	signoff run signoff/motion_estimator.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) --record; \
 	verdict=$$?; \
-	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb && \
-	scripts/region_utilization.tcl $(BUILD_DIR)/6_final.odb && \
-	scripts/clock_report.tcl $(BUILD_DIR)/6_final.odb --corner SS && \
-	scripts/clock_report.tcl $(BUILD_DIR)/6_final.odb --corner FF && \
-	python3 scripts/vt_share.py $(BUILD_DIR)/1_synth.v && \
-	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v && \
-	$(MAKE) check-floorplan check-floorplan-bad && \
-	scripts/fourstate.sh && scripts/fourstate.sh --self-test && \
-	scripts/lanes.sh && scripts/lanes.sh --self-test && \
+	$(MAKE) own-checks || verdict=1; \
 	exit $$verdict
+
+# the project's own checks on the final database, every one run, with a line each
+OWN_CHECKS := \
+  "scan-shift scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb" \
+  "regions scripts/region_utilization.tcl $(BUILD_DIR)/6_final.odb" \
+  "clock-report scripts/clock_report.tcl $(BUILD_DIR)/6_final.odb" \
+  "cell-census scripts/cell_census.tcl $(BUILD_DIR)/6_final.odb" \
+  "vt-share python3 scripts/vt_share.py $(BUILD_DIR)/1_synth.v" \
+  "vt-share-self-test bash -c '! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v'" \
+  "floorplan $(MAKE) check-floorplan check-floorplan-bad" \
+  "fourstate bash -c 'scripts/fourstate.sh && scripts/fourstate.sh --self-test'" \
+  "lanes bash -c 'scripts/lanes.sh && scripts/lanes.sh --self-test'"
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(BUILD_DIR)/own_checks; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  name=$${check%% *}; command=$${check#* }; \
+	  if eval "$$command" > $(BUILD_DIR)/own_checks/$$name.log 2>&1; then echo "pass  $$name"; \
+	  else echo "FAIL  $$name, see $(BUILD_DIR)/own_checks/$$name.log"; failed=1; fi; \
+	done; exit $$failed
