@@ -303,6 +303,23 @@ The vector memories and the cadence history are also gated by their access enabl
 Below the roots, the cadence region sums, the staging buffer's wide stores and the SAD array's current block have clock gates of their own, enabled by their loads.
 There is no multicycle or false path on the stall or broadcast nets.
 
+The constraints hold two timing exceptions, one in each mode, and no false path, multicycle path or delay override:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - reason
+   * - ``func``
+     - ``set_case_analysis 0 [get_ports scan_enable]``
+     - the functional mode times the design with the scan muxes on their data inputs
+   * - ``shift``
+     - ``set_case_analysis 1 [get_ports scan_enable]``
+     - the shift mode times the scan chains with the scan muxes on their scan inputs
+
+Both act on the scan enable port alone and touch neither the stall nor the broadcast nets (sign-off's ``exceptions`` check: two exceptions, both with reasons, both matching real paths, no blanket).
+
 Clocks and resets
 -----------------
 
