@@ -36,6 +36,30 @@ Yosys on the flattened RTL (``proc; flatten; opt -full; memory; opt -full``) sho
 Flattened, the block sequencer's constant word bits reach the output queue, whose flops for them load only 0 or themselves and have no reset, so they are swept and the port reads 0 from cycle 0.
 The project's synthesis keeps the hierarchy, so the queue never sees the constant and keeps twelve flops that start at random.
 ``vector_output`` now drives the three bits as constant 0 at the port (commit d49974b, the one change after the RTL freeze), and synthesis drops the twelve flops; the bench's sixteen items pass on the changed RTL.
+On the placed database of the release flow (commit 98cfe56, copied as the final database)::
+
+  PASS  rtl          7 of 7 items passed, 1286 s
+          note: not a full proof: 26 of 34433 compare points rest on 20000 random cycles (u_selector.pairwise_shift[0]_reg, ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - registers unpaired or different
+     - random runs
+     - ``rtl``
+   * - record 009 (routed)
+     - 127
+     - pass
+     - fail
+   * - element names, placed
+     - 0 (38 on random runs)
+     - 3 differences in cycle 0
+     - fail
+   * - element names and the constant reserved bits, placed
+     - 0 (26 on random runs)
+     - pass
+     - pass
 
 An earlier try of the port buffers below gave the check a loop through each output port (``the loop through axil_arready``), because the port's net had moved to a new net and the inner net kept the port's name, which a netlist writer gives to the port.
 The buffer now takes the inner side onto a new net, and the port keeps its own.
