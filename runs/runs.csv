@@ -11,3 +11,15 @@ cts_bulk_hold,46b50da,cts (setup and bulk hold repair),-6.3,-19.3,-3.8,,,20662,6
 grt_upper_layers,4ac74f8,grt (two repair rounds),-19.3,-19.3,-4.7,0,,20854,61,M5-M7 adjustment 0.10; delay chains inserted under the placement estimate (record 008)
 route_clean,d057fbe,route (extracted in the ECO stage),-32.1,-88.4,-33.4,0,0,20854,61,detailed route clean at iteration 26 of 30 in 55 min on 12 threads; flow's two-corner timing on the extracted routes (record 009)
 signoff_route,d057fbe,signoff run --record (whole; no ECO round),-12.8,-67.3,-33.3,0,0,20854,61,SIGNOFF FAIL: rtl and electrical failed; slack open; every other check passed or was not applicable (record 009)
+eco_swaps_trial,079be25,eco (threshold swaps on the record 009 routed database),9.3,0,-33.4,,,,,"75 RVT->LVT swaps, no wire changed; 10 min on 4 threads (record 014)"
+place_names_ports,079be25,place,55.6,0,-43.9,,,19168,56,"array flops named by element, 877 port buffers (record 012)"
+rtl_placed_names,079be25,signoff run --only rtl on the placed database,,,,,,,,"registers all paired; random runs differ in cycle 0 on three reserved bits (record 012)"
+cts_leaf_balance,079be25,cts,7.8,0,12.9,,,20107,59,"leaf balance and scan order by leaf; 5,292 delay cells in 3,555 chains (record 013)"
+grt_leaf_balance,079be25,grt (two repair rounds),-15.4,,-26.3,0,,,,"hold at pass-through outputs against a reference register 35 ps late at FF (record 013)"
+cts_sram_gates,uncommitted,cts,-8.1,-8.1,10.7,,,20099,59,"trial build between 079be25 and ea36a69 (SRAM lead target 95 ps): SRAM gates out of gate-level delays, gates upsized from 15 ps (record 013)"
+grt_sram_gates,uncommitted,grt (two repair rounds),-8.6,-8.6,-15.7,0,,,,"trial build; the hold endpoint is a scan input timed with the SS window at FF (record 013)"
+ci_side_by_side,9996699,ci,,,,,,,,"16 passed, 0 failed, 21.5 min from an empty build folder"
+place_release,98cfe56,place,51.2,0,-45.4,,,,,"release flow; 48,273 cells after synthesis"
+rtl_placed_release,98cfe56,signoff run --only rtl on the placed database,,,,,,,,"PASS, 7 of 7 items (record 012)"
+cts_release,98cfe56,cts,11.4,0,-6.6,,,,,"4,883 hold cells, skew 67.4 ps SS / 56.8 ps FF (record 013)"
+grt_release,98cfe56,grt (two repair rounds),10.6,0,-6.4,0,,,,"6,157 hold cells; the hold endpoints are flow-only pessimism (record 014)"
