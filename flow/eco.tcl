@@ -25,14 +25,19 @@ proc extract_routed {spef} {
 # swaps between the threshold flavours: an RVT cell and its LVT twin have the same outline
 # and pins, so a swap changes no wire and needs no routing
 proc swap_cells {paths from to condition} {
-  set swapped 0
+  # the cells are picked from every path first, since a swap invalidates the paths that
+  # the timer has handed out
+  set picked {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} {
+        continue
+      }
       set master [get_property $cell ref_name]
       if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || ![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} {
         continue
@@ -40,11 +45,13 @@ proc swap_cells {paths from to condition} {
       if {![llength [get_lib_cells -quiet */$stem$to]] || ![expr $condition]} {
         continue
       }
-      replace_cell $cell $stem$to
-      incr swapped
+      dict set picked [get_full_name $cell] [list $cell $stem$to]
     }
   }
-  return $swapped
+  dict for {name swap} $picked {
+    replace_cell {*}$swap
+  }
+  return [dict size $picked]
 }
 
 # setup: RVT cells on a failing path become LVT
