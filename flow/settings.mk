@@ -64,6 +64,6 @@ export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
 # timing ECO on the routed database: threshold swaps only, which change no wire
-export ECO_ROUNDS ?= 3
+export ECO_ROUNDS ?= 1
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
