@@ -44,7 +44,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
 # timing ECO on the routed database: threshold swaps on the extracted routes
-ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_SETUP_RESERVE
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN
 $(BUILD_DIR)/eco.hash: FORCE
 	$(call stamp,flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 

@@ -62,22 +62,13 @@ proc swap_setup {margin} {
   return $swapped
 }
 
-# hold: LVT cells on a failing path become RVT where their setup slack can pay for it
-proc swap_hold {margin setup_reserve} {
-  set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
-  set swapped [swap_cells $paths L R "\[get_property \$pin slack_max\] > $setup_reserve"]
-  puts "hold swaps: $swapped cells on [llength $paths] paths"
-  return $swapped
-}
-
 extract_routed $build/eco_0.spef
 report_corner_timing $reports/eco_0.txt
 
-# hold swaps come first in a round: OpenSTA aborted in PathExpanded when it expanded hold
-# paths after setup swaps in the same session, while setup paths after hold swaps were fine
+# setup swaps only: hold is repaired with margin before routing, and OpenSTA aborted in
+# PathExpanded when this session expanded the routed design's hold paths
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set changed [swap_hold $::env(ECO_HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE)]
-  incr changed [swap_setup $::env(ECO_SETUP_MARGIN)]
+  set changed [swap_setup $::env(ECO_SETUP_MARGIN)]
   report_corner_timing $reports/eco_$round.txt
   if {!$changed} {
     break

@@ -64,6 +64,5 @@ export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
 # timing ECO on the routed database: threshold swaps only, which change no wire
-export ECO_ROUNDS ?= 1
+export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 5
