@@ -57,3 +57,9 @@ reason = "the SoC resets are asynchronous; each passes a two-flop synchronizer i
 what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]
 reason = "every register-port response is OKAY, so both response codes are tied low"
+
+# the vector word's reserved bits
+[[allow]]
+what = "constant_output"
+names = ["vector_tdata[31]", "vector_tdata[62]", "vector_tdata[63]"]
+reason = "bits 31, 62 and 63 of every vector word are 0 by the interface, and the output queue drives them so"
