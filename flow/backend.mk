@@ -46,10 +46,11 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 # timing ECO on the routed database: threshold swaps on the extracted routes
 ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN
 $(BUILD_DIR)/eco.hash: FORCE
-	$(call stamp,flow/eco.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
+	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
 	$(call run,7_eco,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
+	$(call run,7_eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 
 # fill, supplies, database, DEF and GDS
 FINISH_SETTINGS := SYNTH_VT

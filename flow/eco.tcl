@@ -62,6 +62,10 @@ proc swap_setup {margin} {
   return $swapped
 }
 
+set routed_masters {}
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
 extract_routed $build/eco_0.spef
 report_corner_timing $reports/eco_0.txt
 
@@ -76,7 +80,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 set last [expr {min($round, $::env(ECO_ROUNDS))}]
 
-check_placement -verbose
-write_db $build/7_eco.odb
+# the swaps go to the routed database in a session of its own (flow/eco_apply.tcl), because
+# extraction drops the router's patches from the database that it runs on
+set swaps [open $build/eco_swaps.tcl w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $routed_masters [$inst getName]] && [dict get $routed_masters [$inst getName]] ne $master} {
+    puts $swaps [list swap [$inst getName] $master]
+  }
+}
+close $swaps
 tee -quiet -file $reports/eco_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
 puts [exec cat $reports/eco_$last.txt]
