@@ -83,6 +83,40 @@ namespace eval scan_reorder {
     return $removed
   }
 
+  # scan_out reaches the old last flop through its port buffer and any buffers that repair
+  # put on the long wire; the buffer of that path next to the old last flop takes the new
+  # last flop's QN instead, and each buffer on the way must drive that path alone
+  proc move_tail {block chain tail_net new_tail} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq $tail_net} {
+      $port disconnect
+      $port connect $new_tail
+      return
+    }
+    while {1} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || $loads + [llength [$net getBTerms]] != 1} {
+        error "scan_out\[$chain\] does not reach the last flop of its chain through buffers alone"
+      }
+      set input [$driver findITerm A]
+      if {[$input getNet] eq $tail_net} {
+        $input disconnect
+        $input connect $new_tail
+        return
+      }
+      set net [$input getNet]
+    }
+  }
+
   proc reorder {} {
     set block [ord::get_db_block]
     set hops_before 0
@@ -143,19 +177,7 @@ namespace eval scan_reorder {
       }
       set new_tail [[[lindex $order end] findITerm QN] getNet]
       if {$new_tail ne $tail_net} {
-        foreach bterm [$tail_net getBTerms] {
-          $bterm disconnect
-          $bterm connect $new_tail
-        }
-        foreach iterm [$tail_net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set out [[$iterm getInst] findITerm Y]
-            if {[llength [[$out getNet] getBTerms]]} {
-              $iterm disconnect
-              $iterm connect $new_tail
-            }
-          }
-        }
+        move_tail $block $chain $tail_net $new_tail
       }
       foreach net [lsort -unique $old_nets] {
         if {$net ne "NULL" && $net ne $head_net} {
