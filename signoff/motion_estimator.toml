@@ -63,3 +63,16 @@ reason = "every register-port response is OKAY, so both response codes are tied 
 what = "constant_output"
 names = ["vector_tdata[31]", "vector_tdata[62]", "vector_tdata[63]"]
 reason = "bits 31, 62 and 63 of every vector word are 0 by the interface, and the output queue drives them so"
+
+# hand-off views committed at the release
+[[rebuilt]]
+committed = "views/motion_estimator.lef"
+built = "$build/views/motion_estimator.lef"
+
+[[rebuilt]]
+committed = "views/motion_estimator_ss.lib"
+built = "$build/views/motion_estimator_ss.lib"
+
+[[rebuilt]]
+committed = "views/motion_estimator_ff.lib"
+built = "$build/views/motion_estimator_ff.lib"
