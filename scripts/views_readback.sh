@@ -434,9 +434,9 @@ foreach port [all_outputs] {
     lappend bare [get_full_name $port]
   }
 }
-# scan_enable is held low by case analysis in func and both response codes are tied
-# low, so only those may be without an arc
-set unexpected [lsearch -all -inline -not -regexp $bare {^(scan_enable|axil_bresp\[\d\]|axil_rresp\[\d\])$}]
+# scan_enable is held low by case analysis in func, and both response codes and the vector
+# word's reserved bits are tied low, so only those may be without an arc
+set unexpected [lsearch -all -inline -not -regexp $bare {^(scan_enable|axil_bresp\[\d\]|axil_rresp\[\d\]|vector_tdata\[(31|62|63)\])$}]
 if {[llength $unexpected]} {
   puts "FAIL  liberty  [llength $unexpected] ports without an arc: [lrange $unexpected 0 4]"
 } else {
