@@ -241,7 +241,7 @@ The supply pins ``VDD`` and ``VSS`` are 21 vertical M9 straps each, 1.6 um wide 
 ``VSS`` straps start at x = 5.36 um and ``VDD`` straps at x = 7.36 um.
 Below them the grid has M8 straps of the same width and pitch running west to east.
 
-Sign-off's power check read 62.8 mW on the workload at the typical corner (run record 009), which is about 100 mA on each rail at the slow corner's 0.63 V.
+Sign-off's power check read 62.5 mW on the workload at the typical corner (run record 015), which is about 99 mA on each rail at the slow corner's 0.63 V.
 That figure counts the SRAM macros only as their typical Liberty and the assumed 1.5 mW for each window bank and 0.6 mW for each other macro give them, so it is an estimate.
 The grid was sized for 75 mW (about 119 mA at 0.63 V), the workload's power with that macro allowance (specification, section Power grid and layers).
 
@@ -270,15 +270,15 @@ After the clock tree each chain is ordered again by leaf net with the same flops
 
    * - chains
      - clock
-     - flops per chain (run record 009)
+     - flops per chain (release flow)
    * - 0 to 14
      - ``core_clk``
-     - 707 or 708
+     - 705 or 706
    * - 15
      - ``cfg_clk``
      - 214
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, 10,823 scan flops in all.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, 10,792 scan flops in all, each port behind a buffer of its own.
 Scan cells have only an inverted output, so a chain can invert the data that it shifts.
 ``scan_enable`` also drives the test enable of every clock gate.
 The reset synchronizers are not scanned.
@@ -287,14 +287,13 @@ In functional operation ``scan_enable`` must be held low.
 Open items
 ----------
 
-The items below are filled in at release from the release database and its sign-off run.
-None of them is known yet, and figures elsewhere in this document that come from run records 009 and 011 are replaced then.
+The released views come from the release run of run record 015 (flow of commit b3d7e8c), which is not signed off.
+Each item below is a row of the block's pending list.
 
-- **Sign-off verdict** of the release database (run record 009 ended ``SIGNOFF FAIL``).
-- **Setup and hold slack** of the released block at SS and FF, in both modes.
-- **Clock insertion delay** of ``core_clk`` and ``cfg_clk`` at SS and FF, from the release Liberty views.
-- **Port arcs** of the release Liberty views, interface by interface.
-- **Static drop** of each rail at the M9 pins, and the **power and current** at the workload (estimates while the SRAM power is assumed).
-- **Scan chain lengths** of the release netlist.
-- **SRAM corner views.** Timing and power of the macros rest on their typical views until the macros have SS and FF views, so the figures that depend on them stay estimates.
-- **Pin spans** of the release abstract, in case the floorplan moves a pin group.
+- **Hold at FF.** 63 inputs of the pass-through's first stage miss hold by up to 9.4 ps at FF with the block's minimum input delay of 0; a top that delivers ``pass_in_*`` at least 10 ps after the mean clock arrival at FF covers them.
+- **Slew.** 171 pins exceed 320 ps at SS on the extracted wires (worst 413 ps, the pass-through crossing and its first-stage scan inputs), and 23 to 24 clock-gate scan-enable pins at TT and FF.
+- **Scan chains.** In the released netlist 2,038 of the 10,792 scan flops are on no chain, and several chains end early at their ``scan_out``; the flow is fixed and its chains shift at the clock-tree stage, but the released database has not been rebuilt with it, so scan is not usable on these views.
+- **SRAM lead.** Window banks 4 and 5 are clocked 19 to 20 ps ahead of their input registers at FF instead of at least 40 ps, and their inputs carry delay cells instead.
+- **SRAM corner views.** Timing and power of the macros rest on their typical views, so the figures that depend on them stay estimates.
+
+Power at the workload, by sign-off's power check on the release database, is 62.5 mW at the typical corner, an estimate while the SRAM power is assumed.

@@ -23,3 +23,9 @@ place_release,98cfe56,place,51.2,0,-45.4,,,,,"release flow; 48,273 cells after s
 rtl_placed_release,98cfe56,signoff run --only rtl on the placed database,,,,,,,,"PASS, 7 of 7 items (record 012)"
 cts_release,98cfe56,cts,11.4,0,-6.6,,,,,"4,883 hold cells, skew 67.4 ps SS / 56.8 ps FF (record 013)"
 grt_release,98cfe56,grt (two repair rounds),10.6,0,-6.4,0,,,,"6,157 hold cells; the hold endpoints are flow-only pessimism (record 014)"
+route_release,98cfe56,route,,,,0,0,,,"clean after 23 iterations, 70 min on 12 threads (50 of them beside a second route)"
+eco_release,b3d7e8c,eco (threshold swaps on the extracted routes; swaps applied to the routed database),7.5,0,-16.3,,,,,"87 RVT->LVT swaps; setup -33.5 -> +7.5 ps in the flow's three-corner timing (record 014)"
+scan_fix_cts,a829375,cts on the release tree database,,,,,,,,"scan_out follows the new last flop: 10,792 of 10,792 flops on 16 chains, SCAN_SHIFT PASS (record 015)"
+signoff_release,b3d7e8c,signoff run --record (whole),7.5,0,-9.4,0,0,8602,,"SIGNOFF OPEN: slack (hold at FF on 63 pass-through inputs) and electrical (171 slew pins at SS) open; 26 passed (record 015)"
+signoff_release_bars,b3d7e8c,signoff run --release (whole),7.5,0,-9.4,0,0,8602,,"SIGNOFF FAIL under the release bars: slack and electrical (record 015)"
+drc_seeds,b3d7e8c,signoff run --only drc --seed 2 and --seed 3,,,,,0,,,"both pass, 77 of 384 windows each (record 015)"
