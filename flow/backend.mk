@@ -28,7 +28,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 # global route and repair on its parasitics
-GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
+GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS GRT_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_REPAIR
 $(BUILD_DIR)/grt.hash: FORCE
 	$(call stamp,flow/global_route.tcl flow/hold_delays.tcl flow/legalize.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(GRT_SETTINGS))
 
@@ -43,10 +43,10 @@ $(BUILD_DIR)/route.hash: FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-# timing ECO on the routed database: threshold swaps on the extracted routes
-ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN
+# timing ECO on the routed database: threshold swaps and hold delays on the extracted routes
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_RESERVE ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS
 $(BUILD_DIR)/eco.hash: FORCE
-	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
+	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/hold_delays.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
 	$(call run,7_eco,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)

@@ -25,28 +25,35 @@ proc extract_routed {spef} {
 # swaps between the threshold flavours: an RVT cell and its LVT twin have the same outline
 # and pins, so a swap changes no wire and needs no routing
 proc swap_cells {paths from to condition} {
-  # the cells are picked from every path first, since a swap invalidates the paths that
-  # the timer has handed out
-  set picked {}
+  # the output pins are taken from every path first, since a swap, and a hold slack read
+  # as well, invalidates the paths that the timer has handed out
+  set outputs {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        dict set outputs [get_full_name $pin] 1
       }
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} {
-        continue
-      }
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || ![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} {
-        continue
-      }
-      if {![llength [get_lib_cells -quiet */$stem$to]] || ![expr $condition]} {
-        continue
-      }
-      dict set picked [get_full_name $cell] [list $cell $stem$to]
     }
+  }
+  set picked {}
+  foreach name [dict keys $outputs] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|ICG|DLL)} $master] || ![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} {
+      continue
+    }
+    if {![llength [get_lib_cells -quiet */$stem$to]] || ![expr $condition]} {
+      continue
+    }
+    dict set picked [get_full_name $cell] [list $cell $stem$to]
   }
   dict for {name swap} $picked {
     replace_cell {*}$swap
@@ -54,10 +61,14 @@ proc swap_cells {paths from to condition} {
   return [dict size $picked]
 }
 
-# setup: RVT cells on a failing path become LVT
+# setup: RVT cells on a failing path become LVT, except where the cell's output has less
+# hold slack than the guard: an LVT twin is 15 to 20% faster at FF as well, and the
+# pass-through's input paths, which carry hold delays, are short of setup at SS and of hold
+# at FF at once
+set swap_hold_guard 15
 proc swap_setup {margin} {
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
-  set swapped [swap_cells $paths R L 1]
+  set swapped [swap_cells $paths R L {[get_property $pin slack_min] > $::swap_hold_guard}]
   puts "setup swaps: $swapped cells on [llength $paths] paths"
   return $swapped
 }
@@ -79,6 +90,46 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 set last [expr {min($round, $::env(ECO_ROUNDS))}]
+
+# hold: an endpoint under ECO_HOLD_MARGIN on the extracted routes gets a chain of delay cells
+# at its pin, sized from the cells' fast-corner delay as before routing and only as long as
+# its setup slack at the slow corner pays for with ECO_HOLD_SETUP_RESERVE to spare; the
+# pins' own slacks are read, since expanding this session's hold paths aborted OpenSTA.
+# The clock leaves of the pass-through's west column came out about 20 ps later against
+# the mean at FF on the extracted routes than in the estimate that the stages before
+# routing repair on (release run), which no margin there could pay for at SS.
+source flow/hold_delays.tcl
+proc eco_hold_plan {margin reserve} {
+  set plan {}
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $margin} {
+      continue
+    }
+    set chain [hold_chain [expr {$margin - $slack}]]
+    set setup [get_property $pin slack_max]
+    while {[llength $chain] && [chain_delay $chain] * $::hold_cell_slow_ratio > $setup - $reserve} {
+      set chain [lrange $chain 1 end]
+    }
+    if {![llength $chain]} {
+      lappend short [get_full_name $pin]
+      continue
+    }
+    lappend plan [list [get_full_name $pin] $chain [format %.1f $slack]]
+  }
+  puts [format "eco hold: %d endpoints under %.0f ps, %d short of setup slack%s" \
+    [expr {[llength $plan] + [llength $short]}] $margin [llength $short] \
+    [expr {[llength $short] ? ", for example [lindex $short 0]" : ""}]]
+  return $plan
+}
+set hold_plan [eco_hold_plan $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_RESERVE)]
+set plan_file [open $build/eco_hold.tcl w]
+puts $plan_file "# written by flow/eco.tcl: pin, delay cells from the driver side, hold slack before (ps)"
+foreach entry $hold_plan {
+  puts $plan_file [concat hold_delay $entry]
+}
+close $plan_file
 
 # the swaps go to the routed database in a session of its own (flow/eco_apply.tcl), because
 # extraction drops the router's patches from the database that it runs on

@@ -31,7 +31,14 @@ report_corner_timing $reports/grt_pre_repair.txt
 # and took over ten minutes for 107 endpoints
 for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
-  repair_design
+  # electrical repair on the routes' estimate: the extracted wires of the release run came
+  # out up to 29% slower in slew than this estimate on the pass-through crossing (413 ps
+  # against the 320 ps limit), so repair works to GRT_SLEW_MARGIN percent under the limit;
+  # the scan enable is freed as in placement, because the tree stage upsized the clock
+  # gates whose SE pins it drives (361 ps at TT and FF in the release run)
+  unset_case_analysis [get_ports scan_enable]
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_enable]
   repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
   if {$::env(HOLD_REPAIR)} {
     insert_hold_delays $::env(HOLD_MARGIN) $::env(HOLD_SETUP_RESERVE) grt$round 1

@@ -60,9 +60,13 @@ export ROUTE_ADJUSTMENT_UPPER ?= 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export GRT_REPAIR_ROUNDS ?= 2
+export GRT_SLEW_MARGIN ?= 30
 export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 
-# timing ECO on the routed database: threshold swaps only, which change no wire
+# timing ECO on the routed database: threshold swaps, which change no wire, and hold delay
+# chains, whose nets are routed again
 export ECO_ROUNDS ?= 2
 export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_SETUP_RESERVE ?= 15
