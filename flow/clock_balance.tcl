@@ -5,17 +5,22 @@ set balance_buffer BUFx4_ASAP7_75t_$primary_vt
 # SRAM clocks: a buffer of its own in front of each clock pin, because the pin's load on the
 # gate's output slowed the whole subtree; then a chain of delay buffers brings each SRAM
 # within the bounds of its lead on the registers that drive and take its pins
-proc delay_sram_clock {name count} {
+proc delay_sram_clock {name count {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::balance_buffer
+  }
   for {set index 0} {$index < $count} {incr index} {
     set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
-    insert_buffer -net [$net getName] -load_pins [get_pins $name/clk] -buffer_cell $::balance_buffer \
+    insert_buffer -net [$net getName] -load_pins [get_pins $name/clk] -buffer_cell $cell \
       -buffer_name [string map {. _ [ _ ] _} $name]_clock_[incr ::sram_buffers]
   }
 }
 
+# the buffer of its own is the tree's strongest: a BUFx4 took about 80 ps at SS to drive
+# a window bank's clock pin at the end of its wire, which came off the bank's lead
 set sram_buffers 0
 foreach name [lsort [dict keys $sram_clocks]] {
-  delay_sram_clock $name 1
+  delay_sram_clock $name 1 [lindex $clock_buffers 0]
 }
 estimate_parasitics -placement
 
@@ -135,14 +140,8 @@ proc balance_leaves {target gate_step leaf_step rounding with_gates} {
   # whole gated subtrees first, except where an SRAM hangs on the gate, which must keep
   # its lead on the registers
   set sram_gates {}
-  foreach name [dict keys $::sram_clocks] {
-    set walk [net_driver [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
-    while {$walk ne "" && ![string match ICG* [[$walk getMaster] getName]]} {
-      set walk [net_driver [[driver_input $walk] getNet]]
-    }
-    if {$walk ne ""} {
-      dict set sram_gates [$walk getName] 1
-    }
+  foreach name [sram_gate_names] {
+    dict set sram_gates $name 1
   }
   if {$with_gates} {
     dict for {gate leaves} $by_gate {
@@ -169,6 +168,67 @@ proc balance_leaves {target gate_step leaf_step rounding with_gates} {
       }
     }
   }
+}
+
+# the gates that clock SRAMs
+proc sram_gate_names {} {
+  set names {}
+  foreach name [dict keys $::sram_clocks] {
+    set walk [net_driver [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
+    while {$walk ne "" && ![string match ICG* [[$walk getMaster] getName]]} {
+      set walk [net_driver [[driver_input $walk] getNet]]
+    }
+    if {$walk ne ""} {
+      dict set names [$walk getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# The tree builder balanced the field gates' subtrees by delay buffers in front of a gate
+# (two in front of field gate 2, about 45 ps at SS), which delay the window banks on that
+# gate as much as its registers and left banks 4 and 5 leading their registers by 20 ps at
+# FF against the 40 ps of doc/plan.rst. An SRAM's gate that hangs behind the builder's delay
+# buffers is taken to the net ahead of them (the buffers stay for their other loads), so
+# the gate and its SRAMs come earlier; the leaf balance below then delays the gate's
+# registers back to the target, leaf by leaf, and the SRAMs keep the lead.
+proc bypass_gate_delay_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name [sram_gate_names] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set net [$clock_pin getNet]
+    set chain {}
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+        break
+      }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set skipped [llength $chain]
+    if {!$skipped} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    # a delay buffer left without loads goes, from the gate's end of the chain
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} {
+        break
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    puts "clock gate: $name skips $skipped delay buffers, now on [$net getName]"
+    incr moved
+  }
+  return $moved
+}
+if {[bypass_gate_delay_buffers]} {
+  estimate_parasitics -placement
 }
 
 set leaf_buffers 0
