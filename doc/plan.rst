@@ -351,8 +351,9 @@ Clock tree
 ----------
 
 The tree is built from LVT buffers (BUFx12f, BUFx8 and BUFx4) with its wires estimated on M5, and the clock gates are turned to LVT before it is built, so that gated and free branches slow alike from FF to SS.
-The SRAM clock pins are left out of the build and hung afterwards, each behind a buffer of its own, on the root of its gated subtree.
+The SRAM clock pins are left out of the build and hung afterwards, each behind a BUFx12f of its own, on the root of its gated subtree; a BUFx4 there took about 80 ps at SS to drive a window bank's pin at the end of its wire.
 A gate whose registers lag the clock's mean by more than 15 ps is upsized, which also brings forward the SRAMs that hang on it.
+The tree builder balances a short gated subtree by delay buffers in front of its gate, which delay the gate's SRAMs as much as its registers; a gate that clocks SRAMs is taken to the net ahead of those buffers, and the leaf balance below delays its registers instead.
 
 The tree builder balances the gated subtrees against the free-running trunk only coarsely.
 After it, the leaf nets (the nets at register clock pins) are balanced: a leaf whose registers arrive earlier than the 80th percentile of all leaf means gets BUFx4 delay buffers at its driver's input, and where every leaf under a gate is early the buffers go in front of the gate.
@@ -373,7 +374,7 @@ A launching flop's clock-to-output covers part of that (about 63 ps at SS and 31
 The lead must therefore be at least 15 ps at SS and 40 ps at FF, or the inputs need delay cells.
 It must not exceed 120 ps, because the inputs' setup pays for it.
 The lead shrinks from SS to FF by about half, so the SRAMs that need delay buffers to come back from the gate's output (the vector memories and the cadence history) are set for 110 ps at SS.
-The window banks take the lead that their gated subtree gives, which is enough for banks 0 to 3; banks 4 and 5 hang on a gate whose own input arrives late, so their lead is short at FF and their inputs carry delay cells.
+The window banks take the lead that their gated subtree gives, about 90 to 105 ps at SS and 45 to 57 ps at FF on the tree of commit 055f855.
 ``scripts/clock_report.tcl`` holds the tree to the skew limits and every macro's input lead to these bounds.
 
 Floorplan

@@ -29,3 +29,9 @@ scan_fix_cts,a829375,cts on the release tree database,,,,,,,,"scan_out follows t
 signoff_release,b3d7e8c,signoff run --record (whole),7.5,0,-9.4,0,0,8602,,"SIGNOFF OPEN: slack (hold at FF on 63 pass-through inputs) and electrical (171 slew pins at SS) open; 26 passed (record 015)"
 signoff_release_bars,b3d7e8c,signoff run --release (whole),7.5,0,-9.4,0,0,8602,,"SIGNOFF FAIL under the release bars: slack and electrical (record 015)"
 drc_seeds,b3d7e8c,signoff run --only drc --seed 2 and --seed 3,,,,,0,,,"both pass, 77 of 384 windows each (record 015)"
+place_session4,bb612ac,place,51.2,0,-45.4,,,19148,56,"placed database from an empty build folder; the same figures as the release run"
+cts_passA,bb612ac,cts,11.4,0,-6.6,,,19987,59,"tree of the release flow with the scan fix; the pass-through first stage: hold at FF +22.5 ps, setup at SS +30.3 ps (one-corner sessions)"
+grt_passA,7b54a7e,grt (two repair rounds),9.7,0,-6.9,0,,20248,59,"repair 30% under the slew limit with the scan enable free: worst slew 233 ps in the estimate; route stopped at 40% of its first iteration to free the machine for the next pass"
+tree_sram_gates,055f855,clock tree,,,,,,,,"field gate 2 off the builder's delay buffers, BUFx12f SRAM clock buffers: scripts/clock_report.tcl PASS, macro input leads 43 to 57 ps at FF, skew 45.1 ps at FF"
+cts_passB,055f855,cts,17.8,0,-6.5,,,19987,59,"4,561 hold cells (4,879 in pass A)"
+grt_passB,055f855,grt (two repair rounds),13.2,0,-11.1,0,,20209,59,"the hold endpoint is scan_out[5] against cfg_clk with the flow's 100 ps phase window at FF (sign-off takes 50 ps)"
