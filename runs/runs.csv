@@ -35,3 +35,7 @@ grt_passA,7b54a7e,grt (two repair rounds),9.7,0,-6.9,0,,20248,59,"repair 30% und
 tree_sram_gates,055f855,clock tree,,,,,,,,"field gate 2 off the builder's delay buffers, BUFx12f SRAM clock buffers: scripts/clock_report.tcl PASS, macro input leads 43 to 57 ps at FF, skew 45.1 ps at FF"
 cts_passB,055f855,cts,17.8,0,-6.5,,,19987,59,"4,561 hold cells (4,879 in pass A)"
 grt_passB,055f855,grt (two repair rounds),13.2,0,-11.1,0,,20209,59,"the hold endpoint is scan_out[5] against cfg_clk with the flow's 100 ps phase window at FF (sign-off takes 50 ps)"
+route_passB,055f855,route,,,,0,0,,,"clean after 17 iterations, 58 min on 12 threads"
+eco_passB,055f855,eco (swaps; hold plan on the extracted routes),9.8,0,-17.2,,,,,"42 RVT->LVT swaps, setup -3.1 -> +9.8 ps in the flow's three-corner timing; hold plan: 4 endpoints under 5 ps, all short of setup slack, none inserted (record 016)"
+eco_insertion_test,055f855,eco_apply.tcl with a four-chain test plan on a copy of the routed database,,,,,,,,"failed: DRT-1231 on an untouched pin after 28 min; the router took every net through track assignment again (record 016)"
+signoff_closure,055f855,signoff run --record (whole),9.8,0,1.0,0,0,8646,,"SIGNOFF PASS, 29 passed; own checks: clock report fails on vector memory 0's lead at FF (39.9 ps against 40) (record 016)"

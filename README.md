@@ -8,28 +8,28 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the release run, with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the closure pass (run record 016), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, release run |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, release run |
-| mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, release run |
+| functional bench, twelve runs | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 016 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 016 |
+| mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, record 016 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 48,273 cells at `LANES` = 5 after synthesis (sign-off counts 44,069 against its ceiling of 100,000), 56,734 after scan, tree and repair | synthesis; sign-off `size`; `scripts/cell_census.tcl` |
+| size | about 50,000 cells | 48,273 cells at `LANES` = 5 after synthesis (sign-off counts 44,069 against its ceiling of 100,000), 56,823 after scan, tree and repair | synthesis; sign-off `size`; `scripts/cell_census.tcl`, record 016 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +7.5 ps | sign-off `slack`, release run |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | open: -9.4 ps at FF on 63 pass-through inputs; met at SS and TT | sign-off `slack`, release run |
-| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; open: 2,038 flops off their chains in the release database (fixed in the flow, record 015) | sign-off `slack` mode `shift`; `scripts/scan_shift.sh` |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 68.1 ps and 57.7 ps | `scripts/clock_report.tcl`, release run |
-| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | open: banks 4 and 5 at 19 to 20 ps at FF; the other macros within | `scripts/clock_report.tcl`, release run |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | open: 171 slew misses at SS (worst 413 ps), 23 to 24 at TT and FF; capacitance and port buffers pass | sign-off `electrical`, release run |
-| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py` |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, release run |
-| power at the workload | reported | 62.5 mW (estimate: assumed macro power) | sign-off `power`, release run |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, release run |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw and on two more (`--seed 2` and `3`), 77 of 384 windows each; LVS pass | sign-off `drc` and `lvs`, release run |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN` with `--record` (open: slack, electrical); `SIGNOFF FAIL` with `--release` | runs/signoff_release.txt |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +9.8 ps | sign-off `slack`, record 016 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | +1.0 ps at FF (pass-through first stage), +18.4 ps at SS, +13.4 ps at TT | sign-off `slack`, record 016 |
+| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,792 of 10,792 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 016 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 68.1 ps and 57.7 ps | `scripts/clock_report.tcl`, record 016 |
+| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | open: vector memory 0 at 39.9 ps at FF; the other eight macros within (banks 4 and 5 at 47.8 and 56.8 ps) | `scripts/clock_report.tcl`, record 016 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 016 |
+| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 016 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 016 |
+| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 016 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 016 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 016 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed); the project's own clock report misses one bound (below) | runs/signoff_closure.txt |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,23 +37,21 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block is **not signed off**.
-Release 1.0 is the routed database of the release run (run record 015): `make signoff` from an empty build folder at commit 98cfe56 through detailed routing, then the ECO stage, finishing and the views of commit b3d7e8c, judged with the sign-off configuration of commit bb3b06f, which differs from b3d7e8c only in the pending list.
-The scan fix of commit a829375 and the committed views came after that run.
-Its whole `signoff run --record` ended `SIGNOFF OPEN` (26 passed; open: slack and electrical, both rows of the pending list; not applicable: frozen, antenna, rebuilt, levels, faults, record), and `signoff run --release` on the same database ended `SIGNOFF FAIL` (27 passed; the release bars admit no open item, so slack and electrical fail there) (runs/signoff_release.txt, runs/signoff.csv).
+The closure pass (run record 016) passes sign-off: the whole `signoff run --record` on its database ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_closure.txt, runs/signoff.csv).
+Its database was built by `make` in one build folder: synthesis to placement with the flow of commit bb612ac, whose scripts for those stages are unchanged since; the clock tree and its repair with commit 055f855, in a scratch folder of the same targets and copied in; global and detailed routing, the ECO stage, finishing and the views with commit 055f855.
+It is not yet the result of a single `make signoff` from an empty build folder at the closing commit, which rebuilds all of it (about three hours).
+The views in `views/` come from this pass, and the configuration and pending list of commit e2bda73 judged it.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree, hold repair before routing, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views, each read back by its consumer, with the abstract and both Liberty models committed in `views/`; and of sign-off's checks lock, size, design, structure, crossings, equiv, rtl, placement, grid, parasitics, corners, coverage, bench, lvs, power, routing, ir, macros, exceptions, clocks, constrained, sdc, gatesim, drc, mutants and goals, with rebuilt passing on the committed views in a run of its own.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views, each read back by its consumer (39 of 39); every check of sign-off; and of the project's own checks scan shift (all 16 chains, 10,792 flops), region utilization, cell census, SLVT share, floorplan, four-state and `LANES` runs.
 
-What is open, each a row of `signoff/pending` with its figure and cause:
+What is open:
 
-- hold at FF misses by 9.4 ps on 63 of the pass-through's first-stage registers, whose leaf is clocked about 50 ps after the fast corner's mean, which the flow's two-corner hold repair did not see (records 014 and 015);
-- 171 pins break the 320 ps slew limit at SS on the extracted wires of the pass-through crossing and its first-stage scan inputs, and 23 to 24 clock-gate scan-enable pins at TT and FF; global routing's estimate had them within the limit, and the ECO stage changes no wire (record 015);
-- the project's clock report finds window banks 4 and 5 leading their input registers by 19 to 20 ps at FF against 40 ps, because their gate's own clock input arrives late, so their inputs carry delay cells (record 013);
-- the project's scan check finds 2,038 of the release database's 10,792 scan flops on no chain, because the reorder after the tree left a scan output on a flop in the middle of its chain where placement repair had buffered that wire; the flow is fixed (commit a829375), and at the clock-tree stage all 16 chains shift, but the fix has not been carried through routing.
+- the project's clock report finds vector memory 0 leading its input registers by 39.9 ps at FF against the plan's 40 ps, because the tree stage's SRAM lead rounds overshoot with the stronger SRAM clock buffers of this pass; sign-off's hold on those inputs passes, as they carry delay cells (row `clock_report:macro_lead` of `signoff/pending`, record 016);
+- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, failed its one test on a copy of this pass's database (DRT-1231 on an untouched pin after 28 minutes, record 016); this pass needed no insertion, so the release database does not depend on it;
+- the hold margin at FF on the pass-through's first stage is 1.0 ps at sign-off, set by setup at SS on the same paths (record 016).
 
-The setup target at SS is met after the ECO stage's 87 threshold swaps, the capacitance and port-buffer rows of the first pass are closed, and the rtl check passes (records 012 and 014).
-Hold cells after the tree fell from 12,220 to 4,883 and the `core_clk` skew from 120 to 68 ps at SS (record 013).
-The figures of the table come from the release run of record 015 unless the row names another.
+Against the release run of record 015: setup at SS +7.5 to +9.8 ps, hold -9.4 ps at FF to +1.0 ps, slew misses 171 to none, the scan chains whole, banks 4 and 5 leading by 48 and 57 ps at FF instead of 19 and 20.
+The figures of the table come from record 016 unless the row names another.
 
 ## Layout of the repository
 
@@ -92,6 +90,7 @@ Each step prints its line when it ends, so the order of the lines varies from ru
 From an empty build folder CI took 21.5 minutes at commit 9996699 (16 passed, 0 failed), against 31 minutes with the steps in sequence.
 
 `make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours, with the detailed route on 12 threads).
+The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database.
 `make views` writes the hand-off views into `build/motion_estimator/views/`, and `make views-check` reads each back with the tool that consumes it.
 `make signoff` rebuilds from an empty build folder with the views, runs the whole `signoff run` with `--record`, and then every one of the project's own checks on the final database (scan shift, region utilization, clock report at SS and FF, cell census, SLVT share, floorplan, four-state and `LANES` runs).
 `build/` may be a link to a folder outside the checkout.
