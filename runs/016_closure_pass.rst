@@ -100,7 +100,12 @@ The whole ``signoff run --record`` on this pass's database, with the pending lis
   figures: ... cell_area_um2=8646 wire_length_um=5.7665e+05 power_mw=62.841 period_ns=1 setup_slack_ns=0.009813 hold_slack_ns=0.000981 ...
   SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Before that run, ``signoff run --only slack,electrical,clocks`` on the same database found nothing under the hold and slew rows of the pending list, which were then removed with the scan row.
+``signoff run --release`` on the same database, beside it, with the sign-off figures of that run committed (commit c32e4df)::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Before these runs, ``signoff run --only slack,electrical,clocks`` on the same database found nothing under the hold and slew rows of the pending list, which were then removed with the scan row.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +134,8 @@ Before that run, ``signoff run --only slack,electrical,clocks`` on the same data
    * - verdict
      - ``SIGNOFF OPEN`` (slack, electrical)
      - ``SIGNOFF PASS``
+
+The flow's ECO session and sign-off side by side, on the same database: setup at SS +9.8 ps in both (the same endpoint); hold -17.2 ps in the flow against +1.0 ps at sign-off. The flow's session times ``cfg_clk``'s phase window at 100 ps in all three corners where sign-off takes 50 ps at FF, and refers its port budgets to one register for all corners; at global route its worst hold endpoint was ``scan_out[5]`` against ``cfg_clk`` for the first reason, and the ECO session's worst hold path was not read.
 
 The hold margin on the pass-through's first stage is 1 ps at sign-off, where the flow's one-corner reading of its own extraction gave 12.7 ps; the stage's window is set by setup at SS on the same paths (+6.3 ps in that reading), so the first stage has about 20 ps between its two limits and no more.
 

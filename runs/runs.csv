@@ -39,3 +39,5 @@ route_passB,055f855,route,,,,0,0,,,"clean after 17 iterations, 58 min on 12 thre
 eco_passB,055f855,eco (swaps; hold plan on the extracted routes),9.8,0,-17.2,,,,,"42 RVT->LVT swaps, setup -3.1 -> +9.8 ps in the flow's three-corner timing; hold plan: 4 endpoints under 5 ps, all short of setup slack, none inserted (record 016)"
 eco_insertion_test,055f855,eco_apply.tcl with a four-chain test plan on a copy of the routed database,,,,,,,,"failed: DRT-1231 on an untouched pin after 28 min; the router took every net through track assignment again (record 016)"
 signoff_closure,055f855,signoff run --record (whole),9.8,0,1.0,0,0,8646,,"SIGNOFF PASS, 29 passed; own checks: clock report fails on vector memory 0's lead at FF (39.9 ps against 40) (record 016)"
+signoff_closure_release,055f855,signoff run --release (whole),9.8,0,1.0,0,0,8646,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (record 016)"
+ci_closure,c32e4df,ci,,,,,,,,"16 passed, 0 failed, 21.2 min from a fresh clone with an empty HOME"

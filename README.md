@@ -29,7 +29,7 @@ The picture shows the routed block of the closure pass (run record 016), with th
 | power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 016 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 016 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 016 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed); the project's own clock report misses one bound (below) | runs/signoff_closure.txt |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); the project's own clock report misses one bound (below) | runs/signoff_closure.txt |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,8 +37,8 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The closure pass (run record 016) passes sign-off: the whole `signoff run --record` on its database ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_closure.txt, runs/signoff.csv).
-Its database was built by `make` in one build folder: synthesis to placement with the flow of commit bb612ac, whose scripts for those stages are unchanged since; the clock tree and its repair with commit 055f855, in a scratch folder of the same targets and copied in; global and detailed routing, the ECO stage, finishing and the views with commit 055f855.
+The block is **signed off** on the database of the closure pass (run record 016): the whole `signoff run --record` ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `signoff run --release` on the same database ended `SIGNOFF PASS motion_estimator: 30 passed` (runs/signoff_closure.txt, runs/signoff.csv).
+That database was built by `make` in one build folder: synthesis to placement with the flow of commit bb612ac, whose scripts for those stages are unchanged since; the clock tree and its repair with commit 055f855, in a scratch folder of the same targets and copied in; global and detailed routing, the ECO stage, finishing and the views with commit 055f855.
 It is not yet the result of a single `make signoff` from an empty build folder at the closing commit, which rebuilds all of it (about three hours).
 The views in `views/` come from this pass, and the configuration and pending list of commit e2bda73 judged it.
 
@@ -46,7 +46,7 @@ What is closed: the RTL (frozen at commit 191c2ea, with one later change of the 
 
 What is open:
 
-- the project's clock report finds vector memory 0 leading its input registers by 39.9 ps at FF against the plan's 40 ps, because the tree stage's SRAM lead rounds overshoot with the stronger SRAM clock buffers of this pass; sign-off's hold on those inputs passes, as they carry delay cells (row `clock_report:macro_lead` of `signoff/pending`, record 016);
+- the project's own checks do not all pass: the clock report finds vector memory 0 leading its input registers by 39.9 ps at FF against the plan's 40 ps, because the tree stage's SRAM lead rounds overshoot with the stronger SRAM clock buffers of this pass; sign-off's hold on those inputs passes, as they carry delay cells (row `clock_report:macro_lead` of `signoff/pending`, record 016);
 - the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, failed its one test on a copy of this pass's database (DRT-1231 on an untouched pin after 28 minutes, record 016); this pass needed no insertion, so the release database does not depend on it;
 - the hold margin at FF on the pass-through's first stage is 1.0 ps at sign-off, set by setup at SS on the same paths (record 016).
 
