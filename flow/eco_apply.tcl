@@ -74,7 +74,37 @@ if {[llength $chains]} {
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-  detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  # the router can stop on a pin of an untouched net that lost its access point to the
+  # new cells (DRT-1231); that net loses its wire as well and the route is run again
+  for {set attempt 1} {1} {incr attempt} {
+    set log $build/reports/eco_route_$attempt.log
+    set command [list detailed_route -output_drc $build/reports/eco_route_drc.rpt \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+    set failed [catch {tee -file $log $command} message]
+    if {!$failed} {
+      break
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= 3 || ![llength $blocked]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line name} $blocked {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no pin $name to take the wire off"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] 1
+      puts "eco: [$net getName] routed again, its pin $name had no access point"
+    }
+  }
   puts "eco: $cells hold delay cells on [llength $chains] endpoints, [dict size $touched] nets routed again"
 }
 check_placement -verbose

@@ -87,7 +87,9 @@ It was tried once on a copy of this pass's routed database with a test plan of f
   Error: eco_apply.tcl, 79 DRT-1231
 
 The detailed router took every net through track assignment again, not only the eight touched ones, and stopped after 28 minutes on a pin of a net that the ECO had not touched.
-The path stays in the flow as a known miss: it is used only when the plan is not empty, and a database that needs it does not finish today.
+``flow/eco_apply.tcl`` now reads the router's log for such pins, takes the wire off each one's net and routes again, at most three times.
+In the second test of the same plan (6 threads) the first two attempts stopped on scan-enable pins of untouched nets (``net7325``, ``net7424``); the third passed the first iteration with 188 violations and was still in the second when this record was written, about 70 minutes after the stage began, so its end was not seen.
+The path stays in the flow as a known miss: it is used only when the plan is not empty, and it has not yet been seen to finish on a routed database.
 
 Sign-off
 --------
