@@ -106,6 +106,14 @@ if {[llength $chains]} {
     }
   }
   puts "eco: $cells hold delay cells on [llength $chains] endpoints, [dict size $touched] nets routed again"
+
+  # a route that ends with violations stops the flow
+  set channel [open $build/reports/eco_route_drc.rpt]
+  set left [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$left} {
+    error "eco: detailed route left $left violations, see $build/reports/eco_route_drc.rpt"
+  }
 }
 check_placement -verbose
 write_db $build/7_eco.odb

@@ -88,8 +88,15 @@ It was tried once on a copy of this pass's routed database with a test plan of f
 
 The detailed router took every net through track assignment again, not only the eight touched ones, and stopped after 28 minutes on a pin of a net that the ECO had not touched.
 ``flow/eco_apply.tcl`` now reads the router's log for such pins, takes the wire off each one's net and routes again, at most three times.
-In the second test of the same plan (6 threads) the first two attempts stopped on scan-enable pins of untouched nets (``net7325``, ``net7424``); the third passed the first iteration with 188 violations and was still in the second when this record was written, about 70 minutes after the stage began, so its end was not seen.
-The path stays in the flow as a known miss: it is used only when the plan is not empty, and it has not yet been seen to finish on a routed database.
+In the second test of the same plan (6 threads) the first two attempts stopped on scan-enable pins of untouched nets (``net7325``, ``net7424``); the third ran all 30 iterations and ended with 39 violations (the first ``Lef58CutSpacingTable`` on V4 between ``_36840_`` and ``net5374``), 76.5 minutes after the stage began::
+
+  eco: net7325 routed again, its pin u_cadence_detector.lock_phase\[0\]\[14\]_reg/SE had no access point
+  eco: net7424 routed again, its pin u_fetch_unpack.block_current\[146\]_reg/SE had no access point
+  [INFO DRT-0199]   Number of violations = 39.
+  eco: 5 hold delay cells on 4 endpoints, 11 nets routed again
+
+That run wrote its database regardless; the stage now counts the router's remaining violations and stops the flow on any.
+The path stays in the flow as a known miss: it is used only when the plan is not empty, and it has not yet given a clean routed database.
 
 Sign-off
 --------

@@ -47,7 +47,7 @@ What is closed: the RTL (frozen at commit 191c2ea, with one later change of the 
 What is open:
 
 - the project's own checks do not all pass: the clock report finds vector memory 0 leading its input registers by 39.9 ps at FF against the plan's 40 ps, because the tree stage's SRAM lead rounds overshoot with the stronger SRAM clock buffers of this pass; sign-off's hold on those inputs passes, as they carry delay cells (row `clock_report:macro_lead` of `signoff/pending`, record 016);
-- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, has not been seen to finish: on a copy of this pass's database the router took every net through track assignment again and stopped with DRT-1231 on scan-enable pins of untouched nets, and with the retry that takes those nets' wires off, the third attempt was still routing after about 70 minutes (record 016); this pass needed no insertion, so the release database does not depend on it;
+- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, has not been seen to finish: on a copy of this pass's database the router took every net through track assignment again and stopped with DRT-1231 on scan-enable pins of untouched nets, and with the retry that takes those nets' wires off, the third attempt ended after 76.5 minutes with 39 routing violations, on which the stage now stops (record 016); this pass needed no insertion, so the release database does not depend on it;
 - the hold margin at FF on the pass-through's first stage is 1.0 ps at sign-off, set by setup at SS on the same paths (record 016).
 
 Against the release run of record 015: setup at SS +7.5 to +9.8 ps, hold -9.4 ps at FF to +1.0 ps, slew misses 171 to none, the scan chains whole, banks 4 and 5 leading by 48 and 57 ps at FF instead of 19 and 20.
