@@ -12,7 +12,7 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # clock tree with its SRAM, gate and cfg_clk balance
-TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP GATE_LAG_MAX GATE_SIZES LEAF_TARGET_SHARE LEAF_DELAY_STEP GATE_DELAY_STEP
+TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP_MIN GATE_LAG_MAX GATE_SIZES LEAF_TARGET_SHARE LEAF_DELAY_STEP GATE_DELAY_STEP
 $(BUILD_DIR)/tree.hash: FORCE
 	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(TREE_SETTINGS))
 

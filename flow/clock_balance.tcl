@@ -243,22 +243,40 @@ foreach round {1 2} {
   puts [format "leaf balance: round %d, %d more delay buffers" $round [expr {$leaf_buffers - $before}]]
 }
 
-# SRAM leads, once the registers around them have their final arrivals
-for {set round 0} {$round < 2} {incr round} {
-  set changed 0
+# SRAM leads, once the registers around them have their final arrivals. A buffer's delay
+# depends on what drives it and what it drives: on the placed closure database the first
+# BUFx4 of a chain, which takes the clock pin over from the SRAM's own BUFx12f, added 48 ps
+# at SS and each one after it 25.5 ps. So the first round adds one buffer to each SRAM over
+# the limit, and each later round sizes the chain from the step that SRAM's last round
+# measured, rounded down, so that a chain stops short of the target rather than past it.
+set sram_step [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set added [dict create]
   foreach name [lsort [dict keys $sram_clocks]] {
     lassign [sram_lead $name] lead count macro
     puts [format "sram lead: %s %.1f ps ahead of %d registers (clock pin %.1f ps)" $name $lead $count $macro]
-    set extra [expr {int(round(($lead - $::env(SRAM_LEAD_TARGET)) / $::env(SRAM_DELAY_STEP)))}]
-    if {$lead > $::env(SRAM_LEAD_MAX) && $extra > 0} {
-      delay_sram_clock $name $extra
-      set changed 1
+    if {$lead <= $::env(SRAM_LEAD_MAX)} {
+      continue
     }
+    if {[dict exists $sram_step $name]} {
+      set extra [expr {max(1, int(floor(($lead - $::env(SRAM_LEAD_TARGET)) / [dict get $sram_step $name])))}]
+    } else {
+      set extra 1
+    }
+    delay_sram_clock $name $extra
+    dict set added $name [list $lead $extra]
   }
-  if {!$changed} {
+  if {![dict size $added]} {
     break
   }
   estimate_parasitics -placement
+  dict for {name record} $added {
+    lassign $record before extra
+    set after [lindex [sram_lead $name] 0]
+    set step [expr {max($::env(SRAM_DELAY_STEP_MIN), ($before - $after) / $extra)}]
+    dict set sram_step $name $step
+    puts [format "sram lead: %s %d more delay buffers, %.1f ps a buffer" $name $extra $step]
+  }
 }
 
 set core_mean [mean [clock_arrivals core_clk]]

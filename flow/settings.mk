@@ -43,7 +43,9 @@ export CTS_BUFFERS ?= x12f x8 x4
 export CLOCK_BALANCE_STEP ?= 12
 export SRAM_LEAD_MAX ?= 120
 export SRAM_LEAD_TARGET ?= 110
-export SRAM_DELAY_STEP ?= 25
+# least delay counted for one buffer of an SRAM clock chain, so a chain that did not move
+# its lead is not divided by zero
+export SRAM_DELAY_STEP_MIN ?= 5
 export GATE_LAG_MAX ?= 15
 export GATE_SIZES ?= x2 x4 x8DC
 export LEAF_TARGET_SHARE ?= 0.8
