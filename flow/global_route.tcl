@@ -58,3 +58,10 @@ tee -quiet -file $reports/grt_paths.txt {report_checks -path_delay max -group_pa
 tee -quiet -append -file $reports/grt_paths.txt {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast}
 tee -quiet -file $reports/grt_area.txt {report_design_area}
 puts [exec cat $reports/grt_timing.txt $reports/grt_area.txt]
+
+# detailed routing takes an hour, so a global route far from timing stops here
+set worst [worst_slack -max]
+if {$worst < -$::env(GRT_SETUP_STOP)} {
+  error [format "global route: setup %.1f ps at SS, more than %s ps short, see %s" \
+    $worst $::env(GRT_SETUP_STOP) $reports/grt_paths.txt]
+}

@@ -103,12 +103,33 @@ proc insert_hold_delays {margin setup_margin tag {estimate_placement 0}} {
     dict lappend groups [list $net $chain] $name
   }
 
-  # a weak delay cell drives at most four loads
+  # a weak delay cell drives at most four loads, all near the first: an HB4xp67 shared by
+  # two loads far apart drove 26.7 fF at 621 ps of slew and took 374 ps at SS, which the
+  # setup check above, made on the cells' own delay, did not see
   set shared $groups
   set groups {}
+  set radius [ord::microns_to_dbu $::env(HOLD_SHARE_RADIUS)]
   dict for {key loads} $shared {
-    for {set first 0} {$first < [llength $loads]} {incr first 4} {
-      dict set groups [concat $key $first] [lrange $loads $first [expr {$first + 3}]]
+    set places {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
+      lappend places [list $load $x $y]
+    }
+    set group 0
+    while {[llength $places]} {
+      lassign [lindex $places 0] first x0 y0
+      set members [list $first]
+      set rest {}
+      foreach place [lrange $places 1 end] {
+        lassign $place load x y
+        if {[llength $members] < 4 && abs($x - $x0) + abs($y - $y0) <= $radius} {
+          lappend members $load
+        } else {
+          lappend rest $place
+        }
+      }
+      dict set groups [concat $key [incr group]] $members
+      set places $rest
     }
   }
 

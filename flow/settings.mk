@@ -54,6 +54,7 @@ export GATE_DELAY_STEP ?= 40
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
 export HOLD_SETUP_RESERVE ?= 40
+export HOLD_SHARE_RADIUS ?= 10
 export HOLD_REPAIR ?= 1
 
 # routing
@@ -63,6 +64,7 @@ export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export GRT_REPAIR_ROUNDS ?= 2
 export GRT_SLEW_MARGIN ?= 30
+export GRT_SETUP_STOP ?= 30
 export ROUTE_THREADS ?= 12
 export ROUTE_ITERATIONS ?= 30
 

@@ -43,3 +43,4 @@ signoff_closure_release,055f855,signoff run --release (whole),9.8,0,1.0,0,0,8646
 ci_closure,c32e4df,ci,,,,,,,,"16 passed, 0 failed, 21.2 min from a fresh clone with an empty HOME"
 eco_insertion_retry,dd7f1bb,eco_apply.tcl with the retry on DRT-1231 and the same test plan,,,,,,,,"attempts 1 and 2 stopped on scan-enable pins of untouched nets; attempt 3 ended after 30 iterations with 39 violations, 76.5 min (record 016)"
 ci_dd7f1bb,dd7f1bb,ci,,,,,,,,"16 passed, 0 failed, 19.7 min from a fresh clone with an empty HOME"
+ci_63ab98e,63ab98e,ci,,,,,,,,"16 passed, 0 failed, 20.5 min from a fresh clone with an empty HOME"
