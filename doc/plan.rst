@@ -373,7 +373,9 @@ The macros have a typical view only, so sign-off grows their 50 ps hold check by
 A launching flop's clock-to-output covers part of that (about 63 ps at SS and 31 ps at FF with the early derate), and the 5% derate on the clock branches that the flop and the macro do not share takes up to about 15 ps at SS and 8 ps at FF.
 The lead must therefore be at least 15 ps at SS and 40 ps at FF, or the inputs need delay cells.
 It must not exceed 120 ps, because the inputs' setup pays for it.
-The lead shrinks from SS to FF by about half, so the SRAMs that need delay buffers to come back from the gate's output (the vector memories and the cadence history) are set for 110 ps at SS.
+The lead shrinks from SS to FF by about half, so the SRAMs that need delay buffers to come back from the gate's output (the vector memories and the cadence history) are set for 110 ps at SS, and a chain is stopped once it is within 120 ps.
+The first buffer of a chain takes the clock pin over from the SRAM's own BUFx12f and adds about 48 ps at SS, and every later one about 25 ps, so each chain is sized from its own measured step and rounded down.
+On the tree of commit 63ab98e the vector memories end 104 ps ahead at SS and the cadence history 96 ps.
 The window banks take the lead that their gated subtree gives, about 90 to 105 ps at SS and 45 to 57 ps at FF on the tree of commit 055f855.
 ``scripts/clock_report.tcl`` holds the tree to the skew limits and every macro's input lead to these bounds.
 

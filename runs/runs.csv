@@ -44,3 +44,6 @@ ci_closure,c32e4df,ci,,,,,,,,"16 passed, 0 failed, 21.2 min from a fresh clone w
 eco_insertion_retry,dd7f1bb,eco_apply.tcl with the retry on DRT-1231 and the same test plan,,,,,,,,"attempts 1 and 2 stopped on scan-enable pins of untouched nets; attempt 3 ended after 30 iterations with 39 violations, 76.5 min (record 016)"
 ci_dd7f1bb,dd7f1bb,ci,,,,,,,,"16 passed, 0 failed, 19.7 min from a fresh clone with an empty HOME"
 ci_63ab98e,63ab98e,ci,,,,,,,,"16 passed, 0 failed, 20.5 min from a fresh clone with an empty HOME"
+tree_sram_step,63ab98e,clock tree,,,,,,,,"SRAM chains sized from each chain's measured step: vector memories 104 ps ahead at SS on the tree, scripts/clock_report.tcl PASS, their input leads 58.1 and 58.8 ps at FF (record 017)"
+clean_63ab98e,63ab98e,grt (two repair rounds),-196.9,-1091.6,-26.0,0,,,,"make signoff from an empty folder; an HB4xp67 hold chain shared by two distant loads drove 26.7 fF at 621 ps; detailed route stopped (record 017)"
+grt_b03c1ea,b03c1ea,grt (two repair rounds),10.4,0,-9.9,0,,20206,59,"hold chains shared only within 10 um of the first load; round 0 ended at -26.2 ps instead of -397.7 (record 017)"
