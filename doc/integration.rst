@@ -241,7 +241,7 @@ The supply pins ``VDD`` and ``VSS`` are 21 vertical M9 straps each, 1.6 um wide 
 ``VSS`` straps start at x = 5.36 um and ``VDD`` straps at x = 7.36 um.
 Below them the grid has M8 straps of the same width and pitch running west to east.
 
-Sign-off's power check read 62.8 mW on the workload at the typical corner (run record 016), which is about 100 mA on each rail at the slow corner's 0.63 V.
+Sign-off's power check read 62.8 mW on the workload at the typical corner (run record 017), which is about 100 mA on each rail at the slow corner's 0.63 V.
 That figure counts the SRAM macros only as their typical Liberty and the assumed 1.5 mW for each window bank and 0.6 mW for each other macro give them, so it is an estimate.
 The grid was sized for 75 mW (about 119 mA at 0.63 V), the workload's power with that macro allowance (specification, section Power grid and layers).
 
@@ -287,11 +287,10 @@ In functional operation ``scan_enable`` must be held low.
 Open items
 ----------
 
-The released views come from the closure pass of run record 016 (flow of commit 055f855), whose database passes sign-off (``SIGNOFF PASS``).
+The released views come from the clean rebuild of run record 017 (flow of commit b03c1ea), whose database passes sign-off (``SIGNOFF PASS``) and the project's own checks.
 The items below remain.
 
-- **Hold margin at FF.** The pass-through's first-stage inputs meet hold at FF by 1.0 ps with the block's minimum input delay of 0; a top that delivers ``pass_in_*`` later than the mean clock arrival at FF adds to that margin.
-- **SRAM lead.** Vector memory 0 is clocked 39.9 ps ahead of its input registers at FF, against the plan's 40 ps; its inputs carry delay cells, and sign-off's hold on them passes.
+- **Hold margin at FF.** The pass-through's first-stage inputs meet hold at FF with the block's minimum input delay of 0 and are not among the ten worst hold paths, which have 8.4 to 14.6 ps; a top that delivers ``pass_in_*`` later than the mean clock arrival at FF adds to that margin.
 - **SRAM corner views.** Timing and power of the macros rest on their typical views, so the figures that depend on them stay estimates.
 
-Power at the workload, by sign-off's power check on the closure pass's database, is 62.8 mW at the typical corner, an estimate while the SRAM power is assumed.
+Power at the workload, by sign-off's power check on the clean rebuild's database, is 62.8 mW at the typical corner, an estimate while the SRAM power is assumed.

@@ -47,3 +47,10 @@ ci_63ab98e,63ab98e,ci,,,,,,,,"16 passed, 0 failed, 20.5 min from a fresh clone w
 tree_sram_step,63ab98e,clock tree,,,,,,,,"SRAM chains sized from each chain's measured step: vector memories 104 ps ahead at SS on the tree, scripts/clock_report.tcl PASS, their input leads 58.1 and 58.8 ps at FF (record 017)"
 clean_63ab98e,63ab98e,grt (two repair rounds),-196.9,-1091.6,-26.0,0,,,,"make signoff from an empty folder; an HB4xp67 hold chain shared by two distant loads drove 26.7 fF at 621 ps; detailed route stopped (record 017)"
 grt_b03c1ea,b03c1ea,grt (two repair rounds),10.4,0,-9.9,0,,20206,59,"hold chains shared only within 10 um of the first load; round 0 ended at -26.2 ps instead of -397.7 (record 017)"
+ci_9816fd1,9816fd1,ci,,,,,,,,"16 passed, 0 failed, 33.6 min from a fresh clone with an empty HOME, at nice 10 beside the clean rebuild's detailed route"
+clean_cts,b03c1ea,cts,17.8,0,-6.5,,,19983,59,"make signoff from an empty folder in a fresh clone (record 017)"
+clean_grt,b03c1ea,grt (two repair rounds),10.4,0,-9.9,0,,20206,59,"the same figures as the trial of the same commit (record 017)"
+clean_route,b03c1ea,detailed route,,,,,0,,,"clean after 17 iterations, 51.5 min of routing on 12 threads, peak 21.3 GB (record 017)"
+clean_eco,b03c1ea,eco on the extracted routes in three corners,11.1,0,-11.8,,0,,,"setup -6.3 -> +11.1 ps with 25 swaps; hold plan: 1 endpoint under 5 ps, short of setup slack, none inserted (record 017)"
+signoff_clean_rebuilt,b03c1ea,signoff run --record (whole) from make signoff,,,,,,,,"FAIL rebuilt: the committed views were the closure pass's; stopped after the quick checks (record 017)"
+signoff_clean,d1d9bb0,signoff run --record (whole) on the clean rebuild,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed; own checks all pass; views-check 39 of 39 (record 017)"

@@ -51,8 +51,9 @@ simulate() {
 }
 
 if [ "$mode" = design ]; then
-  verdict=$(simulate . "$build/design" | tee /dev/stderr | tail -1)
-  [ "$verdict" = "FOURSTATE PASS" ]
+  simulate . "$build/design" > "$build/design.out"
+  cat "$build/design.out"
+  [ "$(tail -1 "$build/design.out")" = "FOURSTATE PASS" ]
   exit
 fi
 
@@ -66,8 +67,9 @@ if diff -q rtl/control_registers.sv "$copy/rtl/control_registers.sv" > /dev/null
   echo "fourstate self-test: the patch did not apply"
   exit 1
 fi
-verdict=$(simulate "$copy" "$build/self_test_run" | tee /dev/stderr | tail -1)
-if [ "$verdict" = "FOURSTATE PASS" ]; then
+simulate "$copy" "$build/self_test_run" > "$build/self_test.out"
+cat "$build/self_test.out"
+if [ "$(tail -1 "$build/self_test.out")" = "FOURSTATE PASS" ]; then
   echo "fourstate self-test: the check passed a design with a register left unknown"
   exit 1
 fi
