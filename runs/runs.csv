@@ -54,3 +54,5 @@ clean_route,b03c1ea,detailed route,,,,,0,,,"clean after 17 iterations, 51.5 min 
 clean_eco,b03c1ea,eco on the extracted routes in three corners,11.1,0,-11.8,,0,,,"setup -6.3 -> +11.1 ps with 25 swaps; hold plan: 1 endpoint under 5 ps, short of setup slack, none inserted (record 017)"
 signoff_clean_rebuilt,b03c1ea,signoff run --record (whole) from make signoff,,,,,,,,"FAIL rebuilt: the committed views were the closure pass's; stopped after the quick checks (record 017)"
 signoff_clean,d1d9bb0,signoff run --record (whole) on the clean rebuild,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed; own checks all pass; views-check 39 of 39 (record 017)"
+signoff_clean_release,98813bb,signoff run --release (whole) on the clean rebuild,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures, pending list empty (record 017)"
+ci_da006a5,da006a5,ci,,,,,,,,"16 passed, 0 failed, 19.8 min from a fresh clone with an empty HOME, beside the release run"

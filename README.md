@@ -8,28 +8,28 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the closure pass (run record 016), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the clean rebuild (run record 017), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 016 |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 016 |
-| mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, record 016 |
+| functional bench, twelve runs | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 017 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 017 |
+| mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, record 017 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 48,273 cells at `LANES` = 5 after synthesis (sign-off counts 44,069 against its ceiling of 100,000), 56,823 after scan, tree and repair | synthesis; sign-off `size`; `scripts/cell_census.tcl`, record 016 |
+| size | about 50,000 cells | 48,273 cells at `LANES` = 5 after synthesis (sign-off counts 44,069 against its ceiling of 100,000), 56,787 with the macros after scan, tree and repair | synthesis; sign-off `size`; `scripts/cell_census.tcl`, record 017 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +9.8 ps | sign-off `slack`, record 016 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | +1.0 ps at FF (pass-through first stage), +18.4 ps at SS, +13.4 ps at TT | sign-off `slack`, record 016 |
-| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,792 of 10,792 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 016 |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 68.1 ps and 57.7 ps | `scripts/clock_report.tcl`, record 016 |
-| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | open: vector memory 0 at 39.9 ps at FF; the other eight macros within (banks 4 and 5 at 47.8 and 56.8 ps) | `scripts/clock_report.tcl`, record 016 |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 016 |
-| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 016 |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 016 |
-| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 016 |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 016 |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 016 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); the project's own clock report misses one bound (below) | runs/signoff_closure.txt |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +16.7 ps | sign-off `slack`, record 017 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | +8.4 ps at FF, +15.8 ps at SS, +16.5 ps at TT | sign-off `slack`, record 017 |
+| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,792 of 10,792 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 017 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 68.1 ps and 57.7 ps | `scripts/clock_report.tcl`, record 017 |
+| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 86.2 to 107.0 ps at SS, 47.6 to 58.2 ps at FF (vector memories 55.8 and 56.1 ps) | `scripts/clock_report.tcl`, record 017 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 017 |
+| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 017 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 017 |
+| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 017 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 017 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 017 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); every one of the project's own checks passes | runs/signoff_clean.txt, record 017 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,21 +37,21 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block is **signed off** on the database of the closure pass (run record 016): the whole `signoff run --record` ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and `signoff run --release` on the same database ended `SIGNOFF PASS motion_estimator: 30 passed` (runs/signoff_closure.txt, runs/signoff.csv).
-That database was built by `make` in one build folder: synthesis to placement with the flow of commit bb612ac, whose scripts for those stages are unchanged since; the clock tree and its repair with commit 055f855, in a scratch folder of the same targets and copied in; global and detailed routing, the ECO stage, finishing and the views with commit 055f855.
-It is not yet the result of a single `make signoff` from an empty build folder at the closing commit, which rebuilds all of it (about three hours).
-The views in `views/` come from this pass, and the configuration and pending list of commit e2bda73 judged it.
+The block is **signed off** on the database of the clean rebuild (run record 017): `make signoff` in a fresh clone at commit b03c1ea rebuilt every stage from an empty build folder, and the whole `signoff run --record` on that database ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_clean.txt, runs/signoff.csv).
+That record run was made at commit d1d9bb0, whose only change to the build's inputs is the committed views: the first run at b03c1ea failed sign-off's `rebuilt` check against the closure pass's views and was stopped, the views of the rebuild were committed, and the whole run was repeated on the same database.
+The scripts, settings and constraints of every stage of the flow are the same at b03c1ea and at the closing commit, so `make` at the closing commit builds this database again.
+`signoff run --release` on the same database, with those figures committed and the pending list empty (commit 98813bb), ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_clean_release.txt).
+Every one of the project's own checks passes on the final database (runs/own_checks_clean.txt), and `make views-check` read back 39 of 39 items of the views.
+The pending list is empty.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views, each read back by its consumer (39 of 39); every check of sign-off; and of the project's own checks scan shift (all 16 chains, 10,792 flops), region utilization, cell census, SLVT share, floorplan, four-state and `LANES` runs.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
 
 What is open:
 
-- the project's own checks do not all pass: the clock report finds vector memory 0 leading its input registers by 39.9 ps at FF against the plan's 40 ps, because the tree stage's SRAM lead rounds overshoot with the stronger SRAM clock buffers of this pass; sign-off's hold on those inputs passes, as they carry delay cells (row `clock_report:macro_lead` of `signoff/pending`, record 016);
-- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, has not been seen to finish: on a copy of this pass's database the router took every net through track assignment again and stopped with DRT-1231 on scan-enable pins of untouched nets, and with the retry that takes those nets' wires off, the third attempt ended after 76.5 minutes with 39 routing violations, on which the stage now stops (record 016); this pass needed no insertion, so the release database does not depend on it;
-- the hold margin at FF on the pass-through's first stage is 1.0 ps at sign-off, set by setup at SS on the same paths (record 016).
+- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, has not been seen to finish: on a copy of the closure pass's database the router took every net through track assignment again and stopped with DRT-1231 on scan-enable pins of untouched nets, and with the retry that takes those nets' wires off, the third attempt ended after 76.5 minutes with 39 routing violations (shorts against pass-through nets), on which the stage stops (records 016 and 017); the clean rebuild needed no insertion (one endpoint under 5 ps, without the setup slack for a chain), so the signed-off database does not depend on it.
 
-Against the release run of record 015: setup at SS +7.5 to +9.8 ps, hold -9.4 ps at FF to +1.0 ps, slew misses 171 to none, the scan chains whole, banks 4 and 5 leading by 48 and 57 ps at FF instead of 19 and 20.
-The figures of the table come from record 016 unless the row names another.
+Against the closure pass of record 016: setup at SS +9.8 to +16.7 ps, hold at FF +1.0 to +8.4 ps (the pass-through's first stage is no longer among the ten worst hold paths at FF, which range from 8.4 to 14.6 ps), vector memory 0's lead at FF 39.9 to 55.8 ps, and one `make signoff` from an empty folder instead of a database built in pieces.
+The figures of the table come from record 017 unless the row names another.
 
 ## Layout of the repository
 
