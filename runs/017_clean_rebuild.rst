@@ -169,5 +169,5 @@ Not done
 
 The ECO stage's hold insertion is still not seen to give a clean routed database (record 016).
 A variant that, after a failed incremental route, takes every signal wire off and routes again from the global routes was tried on a copy of the closure pass's routed database with record 016's test plan, at 6 threads beside the sign-off runs; the router found the global routes for all nets and ended its first iteration with 25,196 violations, as the route stage does (25,129), and was stopped in its second iteration, about 80 minutes after it began, to free the machine for the release run and CI.
-The same test alone on 12 threads, after the release run, came down to 35 violations by its 16th iteration, 55 minutes in, where the route stage of the same database had reached none, so the full re-route does not settle the four chains either, and the cause is more likely where the chains stand (at second-stage pins of the pass-through, under its bus) than the incremental mode.
+The same test alone on 12 threads, after the release run, came down to 35 violations in its 7th and 8th iterations, 55 minutes in, where the route stage of the same database had reached none, so the full re-route does not settle the four chains either, and the cause is more likely where the chains stand (at second-stage pins of the pass-through, under its bus) than the incremental mode.
 It is not part of the flow.
