@@ -75,45 +75,83 @@ if {[llength $chains]} {
   }
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-  # the router can stop on a pin of an untouched net that lost its access point to the
-  # new cells (DRT-1231); that net loses its wire as well and the route is run again
+  # The router can stop on a pin of an untouched net that lost its access point to the new
+  # cells (DRT-1231), or end with shorts between a net that was routed again and an untouched
+  # neighbour whose wire it keeps (record 018: 39 shorts on M6 along the pass-through bus,
+  # which no further iteration changed). Either way every net that the log or the violation
+  # report names loses its wire and the route runs again from the global routes, at most
+  # ECO_ROUTE_ATTEMPTS times; a route that still ends with violations stops the flow.
+  set report $build/reports/eco_route_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
     set log $build/reports/eco_route_$attempt.log
-    set command [list detailed_route -output_drc $build/reports/eco_route_drc.rpt \
+    file delete -force $report
+    set command [list detailed_route -output_drc $report \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
     set failed [catch {tee -file $log $command} message]
-    if {!$failed} {
-      break
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 3 || ![llength $blocked]} {
-      error "eco: detailed route failed: $message"
-    }
-    foreach {line name} $blocked {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no pin $name to take the wire off"
+    set named {}
+    if {$failed} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+          # the log escapes the brackets of the instance name
+          set plain [string map {\\ {}} $name]
+          set inst [$block findInst [string range $plain 0 [expr {[string last / $plain] - 1}]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $plain [expr {[string last / $plain] + 1}] end]]
+          }
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "eco: no pin $name to take the wire off"
+        }
+        lappend named [[$iterm getNet] getName]
       }
-      set net [$iterm getNet]
+      if {![llength $named]} {
+        error "eco: detailed route failed: $message"
+      }
+      set cause "pins without access point"
+    } else {
+      if {![file exists $report]} {
+        error "eco: detailed route wrote no violation report"
+      }
+      set channel [open $report]
+      set text [read $channel]
+      close $channel
+      set left [regexp -all {violation type:} $text]
+      if {!$left} {
+        break
+      }
+      foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            lappend named $name
+          }
+        }
+      }
+      set cause "$left violations"
+    }
+    set named [lsort -unique $named]
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "eco: detailed route attempt $attempt ended with $cause on [llength $named] nets, see $log and $report"
+    }
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name to take the wire off"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set touched [$net getName] 1
-      puts "eco: [$net getName] routed again, its pin $name had no access point"
     }
+    puts "eco: route attempt $attempt ended with $cause; [llength $named] nets lose their wires: [join $named { }]"
   }
   puts "eco: $cells hold delay cells on [llength $chains] endpoints, [dict size $touched] nets routed again"
-
-  # a route that ends with violations stops the flow
-  set channel [open $build/reports/eco_route_drc.rpt]
-  set left [regexp -all {violation type:} [read $channel]]
-  close $channel
-  if {$left} {
-    error "eco: detailed route left $left violations, see $build/reports/eco_route_drc.rpt"
-  }
 }
 check_placement -verbose
 write_db $build/7_eco.odb
