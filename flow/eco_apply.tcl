@@ -75,6 +75,19 @@ if {[llength $chains]} {
   }
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
+  # a net by the router's name, which escapes the brackets of flattened names as the
+  # database does, or without the escapes
+  proc eco_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the database"
+    }
+    return $net
+  }
+
   # The router can stop on a pin of an untouched net that lost its access point to the new
   # cells (DRT-1231), or end with shorts between a net that was routed again and an untouched
   # neighbour whose wire it keeps (record 018: 39 shorts on M6 along the pass-through bus,
@@ -123,12 +136,26 @@ if {[llength $chains]} {
       if {!$left} {
         break
       }
+      # each violation names its shapes' owners: the signal nets among them lose their
+      # wires, a clock net only where no signal net is named, a supply or a cell never
       foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-        foreach source $sources {
-          if {[regexp {^net:(.+)$} $source -> name]} {
-            lappend named $name
+        set signals {}
+        set clocks {}
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {![regexp {^net:(.+)$} $source -> name]} {
+            continue
+          }
+          set net [eco_net $name]
+          if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[$net getSigType] eq "CLOCK"} {
+            lappend clocks [$net getName]
+          } else {
+            lappend signals [$net getName]
           }
         }
+        lappend named {*}[expr {[llength $signals] ? $signals : $clocks}]
       }
       set cause "$left violations"
     }
@@ -137,13 +164,7 @@ if {[llength $chains]} {
       error "eco: detailed route attempt $attempt ended with $cause on [llength $named] nets, see $log and $report"
     }
     foreach name $named {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: no net $name to take the wire off"
-      }
+      set net [eco_net $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

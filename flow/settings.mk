@@ -76,4 +76,4 @@ export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_SETUP_RESERVE ?= 15
 # detailed routes of the touched nets, each after the nets that the last one left in
 # violation have lost their wires
-export ECO_ROUTE_ATTEMPTS ?= 3
+export ECO_ROUTE_ATTEMPTS ?= 4
