@@ -44,7 +44,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 	$(call run,7_route,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
 # timing ECO on the routed database: threshold swaps and hold delays on the extracted routes
-ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_RESERVE ECO_ROUTE_ATTEMPTS ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS
+ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_RESERVE ECO_ROUTE_ATTEMPTS ECO_RIP_MARGIN ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS
 $(BUILD_DIR)/eco.hash: FORCE
 	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/hold_delays.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 

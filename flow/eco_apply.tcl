@@ -88,15 +88,51 @@ if {[llength $chains]} {
     return $net
   }
 
+  # the signal nets whose global route guides come within margin (um) of one of the boxes
+  proc eco_nets_near {boxes margin} {
+    set near {}
+    set grown {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend grown [list [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
+        [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
+    }
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set rect [$guide getBox]
+        set gx0 [$rect xMin]
+        set gy0 [$rect yMin]
+        set gx1 [$rect xMax]
+        set gy1 [$rect yMax]
+        set hit 0
+        foreach box $grown {
+          lassign $box x0 y0 x1 y1
+          if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          lappend near [$net getName]
+          break
+        }
+      }
+    }
+    return $near
+  }
+
   # The router can stop on a pin of an untouched net that lost its access point to the new
   # cells (DRT-1231), or end with shorts between a net that was routed again and an untouched
   # neighbour whose wire it keeps (record 018: 39 shorts on M6 along the pass-through bus,
   # which no further iteration changed). Either way every net that the log or the violation
   # report names loses its wire and the route runs again from the global routes, at most
   # ECO_ROUTE_ATTEMPTS times; a route that still ends with violations stops the flow.
-  set report $build/reports/eco_route_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
     set log $build/reports/eco_route_$attempt.log
+    set report $build/reports/eco_route_drc_$attempt.rpt
     file delete -force $report
     set command [list detailed_route -output_drc $report \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
@@ -138,7 +174,10 @@ if {[llength $chains]} {
       }
       # each violation names its shapes' owners: the signal nets among them lose their
       # wires, a clock net only where no signal net is named, a supply or a cell never
-      foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+      set boxes {}
+      foreach {line sources x0 y0 x1 y1} [regexp -all -inline \
+          {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
         set signals {}
         set clocks {}
         foreach source [regexp -all -inline {\S+} $sources] {
@@ -157,10 +196,18 @@ if {[llength $chains]} {
         }
         lappend named {*}[expr {[llength $signals] ? $signals : $clocks}]
       }
+      if {[llength $boxes] != $left} {
+        error "eco: read [llength $boxes] of $left violations in $report"
+      }
+      # Taking off only the named nets gave the same violations again on the 40-endpoint
+      # test plan (record 018): their neighbours' wires hold them. So every signal net
+      # whose global route comes within ECO_RIP_MARGIN of a violation loses its wire too.
+      lappend named {*}[eco_nets_near $boxes $::env(ECO_RIP_MARGIN)]
       set cause "$left violations"
     }
     set named [lsort -unique $named]
     if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      write_db $build/7_eco_failed.odb
       error "eco: detailed route attempt $attempt ended with $cause on [llength $named] nets, see $log and $report"
     }
     foreach name $named {

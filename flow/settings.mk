@@ -75,5 +75,7 @@ export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 export ECO_HOLD_SETUP_RESERVE ?= 15
 # detailed routes of the touched nets, each after the nets that the last one left in
-# violation have lost their wires
+# violation, and their neighbours, have lost their wires
 export ECO_ROUTE_ATTEMPTS ?= 4
+# a net whose global route comes this near (um) to a violation is routed again with it
+export ECO_RIP_MARGIN ?= 1
