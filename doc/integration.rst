@@ -287,7 +287,7 @@ In functional operation ``scan_enable`` must be held low.
 Open items
 ----------
 
-The released views come from the clean rebuild of run record 017 (flow of commit b03c1ea), whose database passes sign-off (``SIGNOFF PASS``) and the project's own checks.
+The released views come from the clean rebuild of run record 017 (flow of commit b03c1ea), whose database passes sign-off (``SIGNOFF PASS``) and the project's own checks; the rebuild of run record 018 gave the same database.
 The items below remain.
 
 - **Hold margin at FF.** The pass-through's first-stage inputs meet hold at FF with the block's minimum input delay of 0 and are not among the ten worst hold paths, which have 8.4 to 14.6 ps; a top that delivers ``pass_in_*`` later than the mean clock arrival at FF adds to that margin.

@@ -56,3 +56,11 @@ signoff_clean_rebuilt,b03c1ea,signoff run --record (whole) from make signoff,,,,
 signoff_clean,d1d9bb0,signoff run --record (whole) on the clean rebuild,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed; own checks all pass; views-check 39 of 39 (record 017)"
 signoff_clean_release,98813bb,signoff run --release (whole) on the clean rebuild,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures, pending list empty (record 017)"
 ci_da006a5,da006a5,ci,,,,,,,,"16 passed, 0 failed, 19.8 min from a fresh clone with an empty HOME, beside the release run"
+eco_test_passthrough_rip,2ccedc5,ECO insertion test (a script outside the flow): the 13 nets named by the 39 violations of record 016's test lose their wires and route again,,,,,0,,,"closure pass's routed database with record 016's four pass-through chains; 120 violations after the 0th iteration, none after the 6th, 16.4 min on 8 threads (record 018)"
+eco_test40_named,e1b04e4,ECO insertion test: 40 least-slack endpoints of an ECO_HOLD_MARGIN=20 plan on the clean rebuild's routed database,,,,,19,,,"attempt 1 DRT-1231 on block_current[146]_reg/SE; attempt 2 19 violations; attempt 3 (22 named nets routed again) the same 19; attempt 4 stopped (record 018)"
+eco_test40_margin,5b80409,ECO insertion test: the same plan with every signal net within 1 um of a violation routed again,,,,,19,,,"attempt 3 routed 846 nets again: 2484 violations, then the same 19 as attempt 2; attempt 4 stopped (record 018)"
+rebuild_018,e1b04e4,make signoff in a fresh clone from an empty build folder,11.1,0,-11.8,0,0,8643,,"flow 1 h 50 min to the views; grt +10.4/-9.9 ps, route clean after 17 iterations (52.4 min), ECO 25 swaps, hold plan empty; 6_final.odb byte-identical to record 017's (record 018)"
+signoff_018_nolock,e1b04e4,signoff run --record inside make signoff,,,,,,,,"lock N/A (no specification lock beside the fresh clone); stopped after the quick checks; make went on to own checks: all pass (record 018)"
+signoff_018,e1b04e4,signoff run --record (whole) on the rebuild of record 018,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed, 37 min; figures equal to runs/signoff.csv (record 018)"
+rebuild_018_head,5b80409,make gds views in the same clone at commit 5b80409 (ECO stage onwards),,,,,,,,"hold plan and 25 swaps as before; 6_final.odb byte-identical; signoff --only rebuilt PASS (record 018)"
+signoff_018_release,5b80409,signoff run --release (whole) on the database of record 018,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures, pending list empty (record 018)"

@@ -8,7 +8,7 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the clean rebuild (run record 017), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the clean rebuild (run record 017; the database of record 018 is the same), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The picture shows the routed block of the clean rebuild (run record 017), with t
 | power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 017 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 017 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 017 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); every one of the project's own checks passes | runs/signoff_clean.txt, record 017 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); every one of the project's own checks passes | runs/signoff_018.txt, runs/signoff_018_release.txt, record 018 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,21 +37,24 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block is **signed off** on the database of the clean rebuild (run record 017): `make signoff` in a fresh clone at commit b03c1ea rebuilt every stage from an empty build folder, and the whole `signoff run --record` on that database ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_clean.txt, runs/signoff.csv).
-That record run was made at commit d1d9bb0, whose only change to the build's inputs is the committed views: the first run at b03c1ea failed sign-off's `rebuilt` check against the closure pass's views and was stopped, the views of the rebuild were committed, and the whole run was repeated on the same database.
-The scripts, settings and constraints of every stage of the flow are the same at b03c1ea and at the closing commit, so `make` at the closing commit builds this database again.
-`signoff run --release` on the same database, with those figures committed and the pending list empty (commit 98813bb), ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_clean_release.txt).
-Every one of the project's own checks passes on the final database (runs/own_checks_clean.txt), and `make views-check` read back 39 of 39 items of the views.
+The block is **signed off** on the database of the rebuild of run record 018: `make signoff` in a fresh clone at commit e1b04e4 rebuilt every stage from an empty build folder (1 h 50 min to the views), and the project's own checks, which it ran on the final database, all pass (runs/own_checks_018.txt).
+The sign-off run inside it found no specification lock beside the fresh clone (`N/A lock`) and was stopped; the same command, `signoff run signoff/motion_estimator.toml -D build=build/motion_estimator --out build/signoff_record --record`, was then run on the same database with the lock in place and ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_018.txt), with the figures of runs/signoff.csv unchanged.
+`signoff run --release` on the same database in the same clone at commit 5b80409 (see below), with those figures and the empty pending list committed, ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_018_release.txt).
+The database is byte for byte the one of record 017 (flow of commit b03c1ea), so every figure below holds for both.
+After e1b04e4 only the ECO stage's insertion path and its setting `ECO_RIP_MARGIN` changed (commit 5b80409); in the same clone at 5b80409, `make gds views` ran the ECO stage, finishing, the GDS and the views again, and gave the same database (the hold plan again had no chain to insert), whose views pass sign-off's `rebuilt` check.
+No stage input changed after 5b80409, but a `make signoff` from an empty folder was not run at the closing commit itself.
+`make views-check` read back 39 of 39 items of the views in record 017, on the same views.
 The pending list is empty.
 
 What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
 
 What is open:
 
-- the ECO stage's hold-delay insertion, which routes the touched nets again on the routed database, has not been seen to finish: on a copy of the closure pass's database the router took every net through track assignment again and stopped with DRT-1231 on scan-enable pins of untouched nets, and with the retry that takes those nets' wires off, the third attempt ended after 76.5 minutes with 39 routing violations (shorts against pass-through nets), on which the stage stops (records 016 and 017); the clean rebuild needed no insertion (one endpoint under 5 ps, without the setup slack for a chain), so the signed-off database does not depend on it.
+- the ECO stage's hold-delay insertion is not seen to give a clean routed database on a realistic plan (record 018).
+  A route that ends with violations now takes the wires off the nets that the report names and those within `ECO_RIP_MARGIN` of a violation, and routes again, up to `ECO_ROUTE_ATTEMPTS` routes; that cleared the four-chain test of record 016 (39 violations to none), but on a plan of 40 chains from the clean rebuild's database, 19 violations came back identical after routing 22 and then 846 nets again, ten of them beside window bank 3's write-data pins, where the test's chains were legalized among the tree stage's hold cells.
+  The signed-off database does not depend on this path: its hold plan had one endpoint under 5 ps, without the setup slack for a chain.
 
-Against the closure pass of record 016: setup at SS +9.8 to +16.7 ps, hold at FF +1.0 to +8.4 ps (the pass-through's first stage is no longer among the ten worst hold paths at FF, which range from 8.4 to 14.6 ps), vector memory 0's lead at FF 39.9 to 55.8 ps, and one `make signoff` from an empty folder instead of a database built in pieces.
-The figures of the table come from record 017 unless the row names another.
+The figures of the table come from record 017 and were read again unchanged in record 018, unless the row names another.
 
 ## Layout of the repository
 
