@@ -114,4 +114,9 @@ Not done
 --------
 
 The ECO stage's hold insertion still does not give a clean routed database on the 40-endpoint plan, and that path stays open.
-Taking wires off does not reach the 19 violations; the next attempt has to change what the attempts share: the new cells' places (room beside each cell, or chains placed off the SRAM's pin channel) or the touched nets' global routes.
+Taking wires off does not reach the 19 violations; the next attempt has to change what the attempts share: the new cells' places or the touched nets' global routes.
+
+One such attempt was run as a test outside the flow: a copy of ``flow/eco_apply.tcl`` of commit 5b80409 that gives each new cell one free site on either side in legalization (``set_placement_padding -instances``), on the same 40-endpoint plan.
+Its first route stopped on the same pin (DRT-1231), and its second ended with 30 violations (90 after the 0th iteration), 23 of them on one column at x = 123.4 to 123.7 um, y = 118.4 to 125.4 um, beside window bank 3's write-data pins as before; the third was stopped for want of time, and the padding is not in the flow.
+What holds that column was not found: it is not the macro's keep-out, whose edge is at x = 125.7 um (``MACRO_HALO`` = 2).
+The 19 write-data chains of window bank 3 are the likeliest cause, so the next test should take them out of the plan, or place them where the data come from, away from the macro's pin edge.

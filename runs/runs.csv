@@ -64,3 +64,5 @@ signoff_018_nolock,e1b04e4,signoff run --record inside make signoff,,,,,,,,"lock
 signoff_018,e1b04e4,signoff run --record (whole) on the rebuild of record 018,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed, 37 min; figures equal to runs/signoff.csv (record 018)"
 rebuild_018_head,5b80409,make gds views in the same clone at commit 5b80409 (ECO stage onwards),,,,,,,,"hold plan and 25 swaps as before; 6_final.odb byte-identical; signoff --only rebuilt PASS (record 018)"
 signoff_018_release,5b80409,signoff run --release (whole) on the database of record 018,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures, pending list empty (record 018)"
+ci_770f008,770f008,ci,,,,,,,,"16 passed, 0 failed, 19.7 min from a fresh clone with an empty HOME, beside an ECO test"
+eco_test40_padding,5b80409,ECO insertion test (a copy of the stage outside the flow): the same plan with one free site beside each new cell,,,,,30,,,"attempt 1 DRT-1231 on the same pin; attempt 2 90 then 30 violations, 23 on one column at x 123.4-123.7 um beside window bank 3; attempt 3 stopped for want of time (record 018)"
