@@ -51,7 +51,7 @@ What is closed: the RTL (frozen at commit 191c2ea, with one later change of the 
 What is open:
 
 - the ECO stage's hold-delay insertion is not seen to give a clean routed database on a realistic plan (record 018).
-  A route that ends with violations now takes the wires off the nets that the report names and those within `ECO_RIP_MARGIN` of a violation, and routes again, up to `ECO_ROUTE_ATTEMPTS` routes; that cleared the four-chain test of record 016 (39 violations to none), but on a plan of 40 chains from the clean rebuild's database, 19 violations came back identical after routing 22 and then 846 nets again, ten of them beside window bank 3's write-data pins, where the test's chains were legalized among the tree stage's hold cells; a test with a free site beside each new cell ended its second route with 30, 23 of them there, and was stopped.
+  A route that ends with violations now takes the wires off the nets that the report names and those within `ECO_RIP_MARGIN` of a violation, and routes again, up to `ECO_ROUTE_ATTEMPTS` routes; the named-net step, run by a script on the four-chain test of record 016, took its 39 violations to none, but on a plan of 40 chains from the clean rebuild's database, 19 violations came back identical after routing 22 and then 846 nets again, ten of them beside window bank 3's write-data pins, where the test's chains were legalized among the tree stage's hold cells; a test with a free site beside each new cell ended its second route with 30, 23 of them there, and was stopped.
   The signed-off database does not depend on this path: its hold plan had one endpoint under 5 ps, without the setup slack for a chain.
 
 The figures of the table come from record 017 and were read again unchanged in record 018, unless the row names another.
