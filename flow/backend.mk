@@ -46,11 +46,14 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/route.hash
 # timing ECO on the routed database: threshold swaps and hold delays on the extracted routes
 ECO_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_RESERVE ECO_ROUTE_ATTEMPTS ECO_RIP_MARGIN ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER ROUTE_ITERATIONS
 $(BUILD_DIR)/eco.hash: FORCE
-	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/hold_delays.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
+	$(call stamp,flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_route.sh flow/hold_delays.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(ECO_SETTINGS))
 
+# the plan, its application, and the routes of the touched nets, one process per attempt
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
+	@rm -f $@ $(BUILD_DIR)/7_eco_placed.odb $(BUILD_DIR)/7_eco_current.odb $(BUILD_DIR)/7_eco_failed.odb $(BUILD_DIR)/reports/eco_route_*
 	$(call run,7_eco,$(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
 	$(call run,7_eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
+	$(call run,7_eco_route,OPENROAD=$(OPENROAD) sh flow/eco_route.sh)
 
 # fill, supplies, database, DEF and GDS
 FINISH_SETTINGS := SYNTH_VT
