@@ -55,6 +55,25 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco.hash
 	$(call run,7_eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 	$(call run,7_eco_route,OPENROAD=$(OPENROAD) sh flow/eco_route.sh)
 
+# test of the ECO stage's insertion path: a committed hold plan (scripts/eco_test_plan.sh)
+# applied with the stage's swaps to a copy of the routed database in a scratch folder, with
+# flow/eco_apply.tcl and flow/eco_route.sh as the stage runs them; it fails unless a route
+# attempt ends clean
+ECO_TEST_PLAN ?= tests/cases/eco_hold_120.tcl
+ECO_TEST_COUNT ?= 120
+.PHONY: eco-test-plan
+eco-test-plan: $(BUILD_DIR)/7_route.odb
+	OPENROAD=$(OPENROAD) sh scripts/eco_test_plan.sh $(ECO_TEST_COUNT)
+
+.PHONY: eco-test
+eco-test: $(BUILD_DIR)/7_eco.odb
+	rm -rf $(BUILD_DIR)/eco_test
+	mkdir -p $(BUILD_DIR)/eco_test/logs
+	cp $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/eco_swaps.tcl $(BUILD_DIR)/eco_test/
+	cp $(ECO_TEST_PLAN) $(BUILD_DIR)/eco_test/eco_hold.tcl
+	BUILD_DIR=$(BUILD_DIR)/eco_test $(OPENROAD) -no_init -exit flow/eco_apply.tcl > $(BUILD_DIR)/eco_test/logs/7_eco_apply.log 2>&1
+	BUILD_DIR=$(BUILD_DIR)/eco_test OPENROAD=$(OPENROAD) sh flow/eco_route.sh
+
 # fill, supplies, database, DEF and GDS
 FINISH_SETTINGS := SYNTH_VT
 $(BUILD_DIR)/finish.hash: FORCE
