@@ -66,3 +66,9 @@ rebuild_018_head,5b80409,make gds views in the same clone at commit 5b80409 (ECO
 signoff_018_release,5b80409,signoff run --release (whole) on the database of record 018,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures, pending list empty (record 018)"
 ci_770f008,770f008,ci,,,,,,,,"16 passed, 0 failed, 19.7 min from a fresh clone with an empty HOME, beside an ECO test"
 eco_test40_padding,5b80409,ECO insertion test (a copy of the stage outside the flow): the same plan with one free site beside each new cell,,,,,30,,,"attempt 1 DRT-1231 on the same pin; attempt 2 90 then 30 violations, 23 on one column at x 123.4-123.7 um beside window bank 3; attempt 3 stopped for want of time (record 018)"
+eco_test_reroute_none,74a22aa,detailed_route run again on the unchanged routed database of record 018 (a probe script),,,,,,,,"pin access 8.2 min; the 0th iteration stopped at 70% on DRT-1231 at block_current[146]_reg/SE with no violation counted (record 019)"
+eco_test21_nosram,74a22aa,"ECO insertion test: the 21 endpoints of the 40-endpoint plan that are not SRAM write-data pins, route attempts in one session",,,,,9,,,"attempt 1 DRT-1231 after counting 9; attempt 2 began with those 9 counted, then 56, 14, 18 and 9 for 18 iterations; attempt 3 (632 nets off) began with 9 counted again; stopped (record 019)"
+eco_test40_fresh,74a22aa,ECO insertion test (a copy of the stage outside the flow): the 40-endpoint plan in a fresh session with net7424's wire off before the first route,,,,,0,,,"48, 1, 1, 0 violations; 15.6 min of routing after 7.5 min of pin access, 7 threads (record 019)"
+eco_test40_flow,cbea1d1,"ECO stage (flow/eco_apply.tcl, flow/eco_route.sh) on the 40-endpoint plan, one process per route attempt",,,,,0,,,"attempt 1 DRT-1231 (19 min); attempt 2 with net7424 off: 48, 1, 1, 0 violations (35 min); 54 min on 8 threads beside another run; probe: hold slack at the 40 endpoints 8.4 -> 53.7 ps, their setup slack 190.1 -> 75.3 ps (record 019)"
+eco_test120_flow,cbea1d1,"ECO stage on the 120 least-slack endpoints of the ECO_HOLD_MARGIN=20 plan, one process per route attempt",,,,,0,,,"attempt 1 DRT-1231 (21 min); attempt 2 with net7424 off: 92, 4, 4, 1, 1, 0 violations (38.5 min); 60 min on 7 threads beside another run (record 019)"
+eco_test_one_attempt,e71929d,"the eco-test commands on the 120-endpoint plan with ECO_ROUTE_ATTEMPTS=1, a run that must fail",,,,,,,,"attempt 1 stopped on DRT-1231 (about 15 min, 3 threads); eco_route.sh wrote 7_eco_failed.odb and exited 1 (record 019)"
