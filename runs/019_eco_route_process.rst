@@ -90,4 +90,14 @@ The target was not run through ``make`` in this record; its two commands were, b
 Rebuild and sign-off
 --------------------
 
-PENDING
+``make signoff`` ran in a fresh clone at commit 5b2fe7a (the flow of commit cbea1d1; later commits changed no stage input) from an empty build folder on a replaced machine, with the specification's lock beside the clone.
+The flow took 1 h 47 min to the views (synthesis 11:40, views 13:27): global route without overflow at +10.4 ps setup and -9.9 ps hold on estimated wires, detailed route clean after 17 iterations in 44.7 minutes on 12 threads, and the ECO stage swapped 25 cells on 4 paths and found no hold endpoint for a chain (``eco: no hold chains, nothing to route``), so ``flow/eco_route.sh`` was not reached on this database.
+The three hand-off views under ``views/`` came out byte for byte as committed, and every figure below equals record 017's.
+
+The sign-off run inside it (``--record``, about 40 minutes) ended::
+
+  SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with figures equal to the committed runs/signoff.csv (setup +16.7 ps at SS, hold +8.4 ps, cell area 8,643.4 um2, wire 575,560 um, power 62.8 mW; runs/signoff_019.txt).
+``make own-checks`` then passed every check on the final database (scan shift, regions, clock report at SS and FF, cell census, SLVT share and its self-test, floorplan, four-state and ``LANES`` runs); each key line of record 018's excerpt was found unchanged in the new logs (runs/own_checks_019.txt).
+CI (``.ci/run`` with an empty HOME) passed at commit 5b2fe7a from a fresh clone, 16 passed and 0 failed in 20 minutes, beside the rebuild.

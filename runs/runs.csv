@@ -72,3 +72,6 @@ eco_test40_fresh,74a22aa,ECO insertion test (a copy of the stage outside the flo
 eco_test40_flow,cbea1d1,"ECO stage (flow/eco_apply.tcl, flow/eco_route.sh) on the 40-endpoint plan, one process per route attempt",,,,,0,,,"attempt 1 DRT-1231 (19 min); attempt 2 with net7424 off: 48, 1, 1, 0 violations (35 min); 54 min on 8 threads beside another run; probe: hold slack at the 40 endpoints 8.4 -> 53.7 ps, their setup slack 190.1 -> 75.3 ps (record 019)"
 eco_test120_flow,cbea1d1,"ECO stage on the 120 least-slack endpoints of the ECO_HOLD_MARGIN=20 plan, one process per route attempt",,,,,0,,,"attempt 1 DRT-1231 (21 min); attempt 2 with net7424 off: 92, 4, 4, 1, 1, 0 violations (38.5 min); 60 min on 7 threads beside another run (record 019)"
 eco_test_one_attempt,e71929d,"the eco-test commands on the 120-endpoint plan with ECO_ROUTE_ATTEMPTS=1, a run that must fail",,,,,,,,"attempt 1 stopped on DRT-1231 (about 15 min, 3 threads); eco_route.sh wrote 7_eco_failed.odb and exited 1 (record 019)"
+rebuild_019,5b2fe7a,make signoff in a fresh clone from an empty build folder (flow of commit cbea1d1),16.7,0,8.4,0,0,8643,,"flow 1 h 47 min to the views; grt +10.4/-9.9 ps, route clean after 17 iterations (44.7 min, 12 threads), ECO 25 swaps, no hold chains; views byte-identical to the committed ones (record 019)"
+signoff_019,5b2fe7a,signoff run --record (whole) inside make signoff,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed, lock PASS; figures equal to runs/signoff.csv; own checks all pass (record 019)"
+ci_5b2fe7a,5b2fe7a,ci,,,,,,,,"16 passed, 0 failed, 20 min from a fresh clone with an empty HOME, beside the rebuild (record 019)"

@@ -8,7 +8,7 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the clean rebuild (run record 017; the database of record 018 is the same), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the clean rebuild (run record 017; the databases of records 018 and 019 give the same views and figures), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The picture shows the routed block of the clean rebuild (run record 017; the dat
 | power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 017 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 017 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 017 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed); every one of the project's own checks passes | runs/signoff_018.txt, runs/signoff_018_release.txt, record 018 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed, record 019; record 018 also with `--release`, 30 passed); every one of the project's own checks passes | runs/signoff_019.txt, runs/own_checks_019.txt, runs/signoff_018_release.txt |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,24 +37,24 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block is **signed off** on the database of the rebuild of run record 018: `make signoff` in a fresh clone at commit e1b04e4 rebuilt every stage from an empty build folder (1 h 50 min to the views), and the project's own checks, which it ran on the final database, all pass (runs/own_checks_018.txt).
-The sign-off run inside it found no specification lock beside the fresh clone (`N/A lock`) and was stopped; the same command, `signoff run signoff/motion_estimator.toml -D build=build/motion_estimator --out build/signoff_record --record`, was then run on the same database with the lock in place and ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_018.txt), with the figures of runs/signoff.csv unchanged.
-`signoff run --release` on the same database in the same clone at commit 5b80409 (see below), with those figures and the empty pending list committed, ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_018_release.txt).
-The database is byte for byte the one of record 017 (flow of commit b03c1ea), so every figure below holds for both.
-After e1b04e4 only the ECO stage's insertion path and its setting `ECO_RIP_MARGIN` changed (commit 5b80409); in the same clone at 5b80409, `make gds views` ran the ECO stage, finishing, the GDS and the views again, and gave the same database (the hold plan again had no chain to insert), whose views pass sign-off's `rebuilt` check.
-No stage input changed after 5b80409, but a `make signoff` from an empty folder was not run at the closing commit itself.
-`make views-check` read back 39 of 39 items of the views in record 017, on the same views.
+The block is **signed off** on the database of the rebuild of run record 019: `make signoff` in a fresh clone at commit 5b2fe7a rebuilt every stage from an empty build folder (1 h 47 min to the views), and the sign-off run inside it ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_019.txt), with the figures of runs/signoff.csv unchanged.
+The project's own checks, which it ran next on the final database, all pass (runs/own_checks_019.txt).
+The hand-off views came out byte for byte as committed, and every figure of the table equals record 017's; record 018's `signoff run --release` on that database ended `SIGNOFF PASS` with 30 passed (runs/signoff_018_release.txt).
+Commits after 5b2fe7a change only records and this file.
 The pending list is empty.
 
 What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
 
+The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
+On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
+`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`).
+
 What is open:
 
-- the ECO stage's hold-delay insertion is not seen to give a clean routed database on a realistic plan (record 018).
-  A route that ends with violations now takes the wires off the nets that the report names and those within `ECO_RIP_MARGIN` of a violation, and routes again, up to `ECO_ROUTE_ATTEMPTS` routes; the named-net step, run by a script on the four-chain test of record 016, took its 39 violations to none, but on a plan of 40 chains from the clean rebuild's database, 19 violations came back identical after routing 22 and then 846 nets again, ten of them beside window bank 3's write-data pins, where the test's chains were legalized among the tree stage's hold cells; a test with a free site beside each new cell ended its second route with 30, 23 of them there, and was stopped.
-  The signed-off database does not depend on this path: its hold plan had one endpoint under 5 ps, without the setup slack for a chain.
+- every detailed route on the routed database, the ECO's first attempt included, stops on DRT-1231 at the untouched pin `u_fetch_unpack.block_current[146]_reg/SE`; the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
+- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The signed-off database does not depend on this path: its hold plan had no endpoint that needed a chain.
 
-The figures of the table come from record 017 and were read again unchanged in record 018, unless the row names another.
+The figures of the table come from record 017 and were read again unchanged in records 018 and 019, unless the row names another.
 
 ## Layout of the repository
 
@@ -90,10 +90,10 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants), the
 Each of the project's own checks is also run once on a bad input, where it must fail.
 The steps run side by side: the flow through placement runs on 12 threads while sign-off's function checks, the model's tests and the four-state and `LANES` simulations run beside it, and the checks on the placed database start when the flow ends.
 Each step prints its line when it ends, so the order of the lines varies from run to run, and its log is `build/ci/NAME.log`.
-From an empty build folder CI took 21.5 minutes at commit 9996699 (16 passed, 0 failed), against 31 minutes with the steps in sequence.
+From an empty build folder CI took 20 minutes at commit 5b2fe7a (16 passed, 0 failed; record 019), against 31 minutes with the steps in sequence at an earlier commit.
 
 `make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours, with the detailed route on 12 threads).
-The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database.
+The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database, and `flow/eco_route.sh` routes the touched nets, each attempt in a process of its own, at most `ECO_ROUTE_ATTEMPTS` (4) times, taking the wires off the nets that the last attempt named; with no attempt clean the flow stops.
 `make views` writes the hand-off views into `build/motion_estimator/views/`, and `make views-check` reads each back with the tool that consumes it.
 `make signoff` rebuilds from an empty build folder with the views, runs the whole `signoff run` with `--record`, and then every one of the project's own checks on the final database (scan shift, region utilization, clock report at SS and FF, cell census, SLVT share, floorplan, four-state and `LANES` runs).
 `build/` may be a link to a folder outside the checkout.
