@@ -101,3 +101,5 @@ The sign-off run inside it (``--record``, about 40 minutes) ended::
 with figures equal to the committed runs/signoff.csv (setup +16.7 ps at SS, hold +8.4 ps, cell area 8,643.4 um2, wire 575,560 um, power 62.8 mW; runs/signoff_019.txt).
 ``make own-checks`` then passed every check on the final database (scan shift, regions, clock report at SS and FF, cell census, SLVT share and its self-test, floorplan, four-state and ``LANES`` runs); each key line of record 018's excerpt was found unchanged in the new logs (runs/own_checks_019.txt).
 CI (``.ci/run`` with an empty HOME) passed at commit 5b2fe7a from a fresh clone, 16 passed and 0 failed in 20 minutes, beside the rebuild.
+
+``signoff run --release`` on the same database in the same clone (commit 5b2fe7a, whose runs/signoff.csv holds the same figures) ended ``SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults``, its record check comparing 15 of 15 items (runs/signoff_019_release.txt).

@@ -75,3 +75,4 @@ eco_test_one_attempt,e71929d,"the eco-test commands on the 120-endpoint plan wit
 rebuild_019,5b2fe7a,make signoff in a fresh clone from an empty build folder (flow of commit cbea1d1),16.7,0,8.4,0,0,8643,,"flow 1 h 47 min to the views; grt +10.4/-9.9 ps, route clean after 17 iterations (44.7 min, 12 threads), ECO 25 swaps, no hold chains; views byte-identical to the committed ones (record 019)"
 signoff_019,5b2fe7a,signoff run --record (whole) inside make signoff,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed, lock PASS; figures equal to runs/signoff.csv; own checks all pass (record 019)"
 ci_5b2fe7a,5b2fe7a,ci,,,,,,,,"16 passed, 0 failed, 20 min from a fresh clone with an empty HOME, beside the rebuild (record 019)"
+signoff_019_release,5b2fe7a,signoff run --release (whole) on the database of record 019,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 019)"

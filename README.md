@@ -29,7 +29,7 @@ The picture shows the routed block of the clean rebuild (run record 017; the dat
 | power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 017 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 017 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 017 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed, record 019; record 018 also with `--release`, 30 passed); every one of the project's own checks passes | runs/signoff_019.txt, runs/own_checks_019.txt, runs/signoff_018_release.txt |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed), record 019; every one of the project's own checks passes | runs/signoff_019.txt, runs/signoff_019_release.txt, runs/own_checks_019.txt |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -39,7 +39,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 The block is **signed off** on the database of the rebuild of run record 019: `make signoff` in a fresh clone at commit 5b2fe7a rebuilt every stage from an empty build folder (1 h 47 min to the views), and the sign-off run inside it ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_019.txt), with the figures of runs/signoff.csv unchanged.
 The project's own checks, which it ran next on the final database, all pass (runs/own_checks_019.txt).
-The hand-off views came out byte for byte as committed, and every figure of the table equals record 017's; record 018's `signoff run --release` on that database ended `SIGNOFF PASS` with 30 passed (runs/signoff_018_release.txt).
+The hand-off views came out byte for byte as committed, and every figure of the table equals record 017's. `signoff run --release` on the same database in the same clone ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_019_release.txt).
 Commits after 5b2fe7a change only records and this file.
 The pending list is empty.
 
