@@ -103,3 +103,6 @@ with figures equal to the committed runs/signoff.csv (setup +16.7 ps at SS, hold
 CI (``.ci/run`` with an empty HOME) passed at commit 5b2fe7a from a fresh clone, 16 passed and 0 failed in 20 minutes, beside the rebuild.
 
 ``signoff run --release`` on the same database in the same clone (commit 5b2fe7a, whose runs/signoff.csv holds the same figures) ended ``SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults``, its record check comparing 15 of 15 items (runs/signoff_019_release.txt).
+
+``make eco-test ROUTE_THREADS=8`` then ran through ``make`` in the same clone on the rebuilt routed database, beside the release run, and exited 0 in 46.3 minutes: attempt 1 stopped on DRT-1231 at ``block_current[146]_reg/SE`` after 21 minutes, and attempt 2, with ``net7424``'s wire off, routed clean with 92, 4, 4, 1, 1 and 0 violations, as in the scripted test above.
+Its database was not timed and not put through sign-off.

@@ -76,3 +76,4 @@ rebuild_019,5b2fe7a,make signoff in a fresh clone from an empty build folder (fl
 signoff_019,5b2fe7a,signoff run --record (whole) inside make signoff,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 29 passed, lock PASS; figures equal to runs/signoff.csv; own checks all pass (record 019)"
 ci_5b2fe7a,5b2fe7a,ci,,,,,,,,"16 passed, 0 failed, 20 min from a fresh clone with an empty HOME, beside the rebuild (record 019)"
 signoff_019_release,5b2fe7a,signoff run --release (whole) on the database of record 019,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 019)"
+eco_test_make_019,bf40279,"make eco-test ROUTE_THREADS=8 in the clone of record 019 (the 120-endpoint plan on the rebuilt routed database, through make)",,,,,0,,,"exit 0 in 46.3 min; attempt 1 DRT-1231 at block_current[146]_reg/SE (21 min); attempt 2 with net7424 off: 92, 4, 4, 1, 1, 0 violations, clean; beside signoff --release (record 019)"

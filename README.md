@@ -47,7 +47,7 @@ What is closed: the RTL (frozen at commit 191c2ea, with one later change of the 
 
 The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
 On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
-`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`).
+`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`); run through `make` on the rebuilt database of record 019 it exited 0 in 46 minutes on 8 threads, clean in the second attempt.
 
 What is open:
 
