@@ -131,6 +131,7 @@ Bits 3 to 0 of the header give the packet kind.
 
 A pass is one pass packet followed, for each block row ``r`` from 0 to ``H-1``, by one row packet and ``W`` block packets, where ``W`` and ``H`` are the picture width in blocks and height in block rows of the pass's stream.
 A header of any other kind, or a header that arrives out of this order, gives an undefined result until the next pass packet.
+A pass header that cuts a pass short is out of order too, and results are defined again from the pass packet after it.
 After a core reset every beat is dropped until a pass header arrives.
 
 Pass header
@@ -170,7 +171,7 @@ In a forward pass distance ``d`` is field ``n-d``, in a backward pass field ``n+
 Row header and refill
 ~~~~~~~~~~~~~~~~~~~~~
 
-The row header carries only its kind (2).
+The row header carries only its kind (2), and its other bits are ignored.
 The window of block row ``r`` holds field lines ``4r-8`` to ``4r+11`` of each stored field as window lines 0 to 19, in word columns of 16 pixels.
 Word column ``k`` holds pixels ``16k`` to ``16k+15``, and pixel ``j`` of a word is in bits ``8j+7:8j``.
 The refill carries word columns -6 to 7 in seven pairs ``p`` = 0 to 6 of columns ``2p-6`` and ``2p-5``.
@@ -189,7 +190,7 @@ Block packet
    * - beat
      - contents
    * - 0
-     - header: bits 3:0 kind (3), bits 31:16 the temporal vector of this block column for the next block row
+     - header: bits 3:0 kind (3), bits 31:16 the temporal vector of this block column for the next block row, other bits ignored
    * - 1
      - current block, field n
    * - 2
@@ -275,6 +276,7 @@ The port is an AXI4-Lite slave on ``cfg_clk``.
 A write is taken when both ``axil_awvalid`` and ``axil_wvalid`` are high and no write response is waiting, and ``axil_wstrb`` selects the bytes written.
 Every response is OKAY.
 Writes to read-only or unused addresses are ignored, and reads of unused addresses return 0.
+An address whose bits 1:0 are not 0 is unused.
 A read and a write may be accepted on the same edge.
 The read then returns the value from before the write, whatever the addresses.
 
@@ -305,7 +307,7 @@ The read then returns the value from before the write, whatever the addresses.
      - ``VECTOR_COUNT``
      - RO
      - 0
-     - vectors sent since the core reset, modulo 2^32
+     - vectors transferred on the vector stream since the core reset, modulo 2^32
    * - 0x010
      - ``PICTURE0``
      - RW
@@ -342,12 +344,14 @@ The read then returns the value from before the write, whatever the addresses.
      - 0x0040
      - bits 15:0, largest region difference between the two fields of one film frame
 
+Bits outside a register's fields read 0, and writes to them are ignored.
+
 The reset picture is 240 by 135 blocks (1920 by 540 pixels) with regions of 30 by 34 blocks.
 ``W`` must lie between 2 and 255, ``H`` between 1 and 255, and ``RW`` and ``RH`` must be at least 1.
 
 Configuration takes effect at the next pass.
 The core copies every RW register at each pass header, so a register write or a ``cfg_rst_n`` in mid-pass changes nothing until the next pass packet.
-``STATUS`` and ``VECTOR_COUNT`` are read from the core as they stand at the read.
+``STATUS`` and ``VECTOR_COUNT`` are taken at the edge that accepts the read, and ``VECTOR_COUNT`` includes a transfer from the second ``core_clk`` edge after it.
 
 Resets
 ------
@@ -367,7 +371,7 @@ Shared resources and ordering
 -----------------------------
 
 - Vector memory: block ``c`` reads words ``c`` and ``c+1`` and writes word ``c`` at its end, so a read never sees a write of the same block. Block ``c+1`` reads word ``c+1`` before block ``c+1`` writes it.
-- Window: block ``c`` writes two word columns that no block up to ``c+1`` reads, and the row refill starts only after the last block of the previous row has made its last window read.
+- Window: block ``c`` writes parts of word columns ``m+7`` and ``m+8``, which no block up to ``c`` reads, and later blocks see those writes, and the row refill starts only after the last block of the previous row has made its last window read.
 - Register port: a read and a write on the same edge are both taken, and the read returns the old value.
 - Register write in mid-pass: takes effect at the next pass header.
 - Statistics: the history of a region is updated after the last block of a statistics pass, and the locks are taken at the next statistics pass header of that stream, so all four passes of a field use the same locks.

@@ -182,7 +182,7 @@ In a statistics pass, every block adds two sums of absolute differences at zero 
 
 Each region keeps two 23-bit saturating sums, cleared at the statistics pass header.
 A block's sums are at most 8,160 and a 1080i region has about 1,012 blocks, so the sums keep low-contrast differences that a per-block scaling would lose.
-After the last block of the pass (``c = W - 1``, ``r = H - 1``), each region pushes the entry (``D1 >> 7``, ``D2 >> 7``) of 16 bits each into its history and the stream's field count rises by one, up to 8.
+After the last block of the pass (``c = W - 1``, ``r = H - 1``), each region pushes the entry (``D1 >> 7``, ``D2 >> 7``) of 16 bits each into its history and the stream's field count rises by one, up to 8, at most 100 cycles after the pass's last vector has been transferred.
 
 The history keeps eight entries per region and stream, ``k = 0`` the newest, so at the header of field n's statistics pass entry ``k`` belongs to field ``n - 1 - k``.
 At that header the lock and phase of every region of the stream are computed and latched for all passes of the field.
