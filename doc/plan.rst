@@ -118,7 +118,7 @@ Mode decision
 The mode of a block comes from the lock and phase of its region, latched for the stream at the statistics pass header.
 Region column ``min(7, c div RW)`` and region row ``min(3, r div RH)`` give region ``8 * row + column``.
 ``CONTROL`` set to field-pair, or a region without lock, gives field-pair mode against distances 1 and 2.
-Otherwise the phase gives the field's place in its film frame.
+Otherwise the phase gives the field's place in its film frame, where (A) marks a frame of two fields and (B) a frame of three.
 
 .. list-table::
    :header-rows: 1
@@ -131,19 +131,19 @@ Otherwise the phase gives the field's place in its film frame.
      - first (A)
    * - 2:2
      - q = 1
-     - second
+     - second (A)
    * - 3:2
      - j = 0
      - first (A)
    * - 3:2
      - j = 1
-     - second
+     - second (A)
    * - 3:2
      - j = 2
      - first (B)
    * - 3:2
      - j = 3
-     - second
+     - second (B)
    * - 3:2
      - j = 4
      - repeated third
@@ -160,9 +160,12 @@ Otherwise the phase gives the field's place in its film frame.
    * - first (B)
      - woven, partner n+1, distances 1 and 2
      - field-pair
-   * - second
+   * - second (A)
      - woven, partner n-1, distances 2 and 3
      - woven, partner n-1, distances 1 and 2
+   * - second (B)
+     - woven, partner n-1, distances 2 and 3
+     - woven, partner n-1, distances 2 and 3
    * - repeated third
      - field-pair
      - woven, partner n-1, distances 1 and 2

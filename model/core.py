@@ -19,14 +19,17 @@ COLUMNS = 16
 WORDS = 256
 UPDATES = ((9, 0), (-9, 0), (0, 1), (0, -1), (9, 1), (-9, -1), (0, 2), (0, -2))
 
-FIRST_A, FIRST_B, SECOND, THIRD = range(4)
-PLACES = {LOCK_22: (FIRST_A, SECOND), LOCK_32: (FIRST_A, SECOND, FIRST_B, SECOND, THIRD)}
+# (A) a frame of two fields, (B) a frame of three
+FIRST_A, FIRST_B, SECOND_A, SECOND_B, THIRD = range(5)
+PLACES = {LOCK_22: (FIRST_A, SECOND_A),
+          LOCK_32: (FIRST_A, SECOND_A, FIRST_B, SECOND_B, THIRD)}
 
 # (partner, reference) for the forward and the backward pass, None for field-pair
 MATCHING = {
     FIRST_A: ((1, 0), (1, 1)),
     FIRST_B: ((1, 0), None),
-    SECOND: ((0, 1), (0, 0)),
+    SECOND_A: ((0, 1), (0, 0)),
+    SECOND_B: ((0, 1), (0, 1)),
     THIRD: (None, (0, 0)),
 }
 

@@ -352,9 +352,11 @@ def film32():
             f"every 3:2 phase must appear, locks {locks}")
     require(locks[5][0] == LOCK_22 and locks[6][0] == NO_LOCK and locks[7][0] == LOCK_32,
             f"locks {locks}")
+    # (partner, reference) of the woven places in each direction
+    matchings = {"forward": {(1, 0), (0, 1)}, "backward": {(1, 1), (0, 0), (0, 1)}}
     for results, name in ((forward, "forward"), (backward, "backward")):
         woven = {(r.partner, r.reference) for r in results if r.mode == WOVEN}
-        require(len(woven) == 2, f"{name} woven matchings {woven}")
+        require(woven == matchings[name], f"{name} woven matchings {woven}")
         require(any(r.lock == LOCK_32 and r.mode == FIELD_PAIR for r in results),
                 f"{name} needs a 3:2 block matched as a field pair")
     require(all(r.mode == FIELD_PAIR for r in override)
