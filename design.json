@@ -71,7 +71,8 @@
       "+test=range",
       "+test=region_sums",
       "+test=vertical_range",
-      "+test=reset_queue"
+      "+test=reset_queue",
+      "+test=film_weave"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,7 +14,7 @@ from .core import DESIGN_LANES
 from .fetch import FetchEngine
 from .registers import (ID, CONTROL, STATUS, VECTOR_COUNT, PICTURE0, PICTURE1, PENALTY0,
                         PENALTY1, REPEAT_MAX, MOTION_MIN, FRAME_MAX)
-from .vectors import FIELD_PAIR, WOVEN, NO_LOCK, LOCK_22, LOCK_32, pack_vector
+from .vectors import FIELD_PAIR, WOVEN, NO_LOCK, LOCK_22, LOCK_32, pack_vector, unpack_word
 from .video import Cut, Film, Moving, Scene, Stripes, texture
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -551,6 +551,145 @@ def reset_queue():
     return case, "five core resets after rows of five blocks"
 
 
+# 3:2 fields 5k to 5k+2 show frame 2k and 5k+3, 5k+4 frame 2k+1, 2:2 fields 2k, 2k+1 frame k
+def film_frame(cadence, n):
+    if cadence == 3:
+        group, place = divmod(n, 5)
+        return 2 * group + int(place >= 3)
+    return n // 2
+
+
+# woven matching that the film's frames allow, reference 0 for distances 1 and 2 and 1 for
+# distances 2 and 3
+def film_matching(cadence, n, direction):
+    sign = 1 if direction else -1
+    own = film_frame(cadence, n)
+    partners = [partner for partner, m in ((0, n - 1), (1, n + 1))
+                if film_frame(cadence, m) == own]
+    distances = [d for d in range(1, 5) if film_frame(cadence, n + sign * d) == own + sign]
+    references = [reference for reference, other in ((0, 1), (1, 3))
+                  if 2 in distances and other in distances]
+    return partners, references, distances
+
+
+# phase from the film's repeated fields
+def film_phase(cadence, n):
+    if cadence == 3:
+        return next(k for k in range(5)
+                    if film_frame(cadence, n - 1 - k) == film_frame(cadence, n - 3 - k))
+    return next(k for k in range(2)
+                if film_frame(cadence, n - 1 - k) == film_frame(cadence, n - 2 - k))
+
+
+def check_weave(film, area, n, direction, results, tally):
+    name = f"film_weave: {film.cadence}:2 field {n} {('forward', 'backward')[direction]}"
+    frame = ("previous", "next")[direction]
+    sign = 1 if direction else -1
+    # pixels and frame lines
+    truth = (sign * film.dx, sign * film.dy)
+    (c0, c1), (r0, r1) = area
+    lock = {3: LOCK_32, 2: LOCK_22}[film.cadence]
+    phase = film_phase(film.cadence, n)
+    partners, references, distances = film_matching(film.cadence, n, direction)
+    place = (film.cadence, phase, direction)
+    blocks = [r for r in results if c0 <= r.column < c1 and r0 <= r.row < r1]
+    require(blocks, f"{name}: no blocks")
+    for r in blocks:
+        where = f"{name} block ({r.column}, {r.row})"
+        word = unpack_word(r.word)
+        require((word["lock"], r.phase) == (lock, phase),
+                f"{where}: lock {LOCKS[word['lock']]} phase {r.phase}, "
+                f"the film gives {LOCKS[lock]} phase {phase}")
+
+        # adjacent frame partly at distance 4
+        if not references:
+            require(4 in distances, f"{where}: {frame} film frame at distances {distances}")
+            require((word["mode"], word["partner"], word["reference"]) == (FIELD_PAIR, 0, 0),
+                    f"{where}: {MODES[word['mode']]}, but the {frame} film frame lies at distances {distances}")
+            tally[place, "field-pair"] += 1
+            continue
+
+        require(word["mode"] == WOVEN,
+                f"{where}: field-pair, but the {frame} film frame lies at distances {distances}")
+        require(word["partner"] in partners,
+                f"{where}: partner field {n + 2 * word['partner'] - 1} is not in the block's own frame")
+        require(word["reference"] in references,
+                f"{where}: reference fields at distances {sorted((2, 1 + 2 * word['reference']))}, "
+                f"but the {frame} film frame lies at distances {distances}")
+        tally[place, "woven"] += 1
+
+        # reference block inside the film's area
+        x, line = 8 * r.column + truth[0], 8 * r.row + truth[1]
+        if 8 * c0 <= x and x + 8 <= 8 * c1 and 8 * r0 <= line and line + 8 <= 8 * r1:
+            winner = (word["vx"], word["vy"], word["cost"])
+            require(winner == truth + (0,),
+                    f"{where}: winner {winner[:2]} at cost {winner[2]}, the film moves {truth} at cost 0")
+            tally[place, "at motion"] += 1
+
+
+def film_weave():
+    case = Case("film_weave")
+    small, large = (8, 1), (8, 2)
+    films = [Film(texture(900, radius=2), 5, 2, 3), Film(texture(901, radius=2), 5, 2, 2)]
+    areas = [((0, 4), (0, 2)), ((4, 8), (0, 2))]
+    scenes = {}
+    for size in (small, large):
+        scenes[size] = Scene(*size, films[0])
+        scenes[size].add(films[1], *areas[1])
+
+    # rendered fields against the frames
+    for film, ((c0, c1), _) in zip(films, areas):
+        fields = [scenes[large](n)[:, 8 * c0:8 * c1] for n in range(16)]
+        for n in range(16):
+            for m in range(n % 2, n, 2):
+                same = film_frame(film.cadence, n) == film_frame(film.cadence, m)
+                require(np.array_equal(fields[n], fields[m]) == same,
+                        f"film_weave: {film.cadence}:2 fields {m} and {n} disagree with the film frames")
+
+    case.write(PICTURE0, picture(*small, 2, 2))
+    case.write(PENALTY0, 0)
+    case.write(PENALTY1, 0)
+    # the two fields of a 2:2 frame differ by the interlace offset of the texture, up to 6
+    # in a region of four blocks, and a frame change by at least 12, so FRAME_MAX is 8
+    film_thresholds(case, repeat_max=0, motion_min=4, frame_max=8)
+    stream = Stream(case, 0, scenes, seed=13)
+    for n in range(7):
+        stream.run(n, 0, 1, small)
+    stream.run(7, 0, 1, small, at_row={0: lambda: case.write(PICTURE0, picture(*large, 2, 2))})
+    require(all(r.lock == NO_LOCK for r in case.results), "film_weave: no lock before eight fields")
+
+    def temporal(direction):
+        sign = 1 if direction else -1
+
+        def vector(column, row):
+            film = scenes[large].content_at(min(column, large[0] - 1), min(row, large[1] - 1))
+            return pack_vector(sign * film.dx, sign * film.dy, WOVEN)
+        return vector
+
+    # film motion in every temporal vector
+    tally = Counter()
+    for n in range(8, 13):
+        for direction in (0, 1):
+            results = stream.run(n, direction, 1 - direction, large, temporal(direction))
+            for film, area in zip(films, areas):
+                check_weave(film, area, n, direction, results, tally)
+
+    # every phase and direction of both films
+    for film in films:
+        for phase in range(5 if film.cadence == 3 else 2):
+            for direction in (0, 1):
+                place = (film.cadence, phase, direction)
+                where = f"film_weave: {film.cadence}:2 phase {phase} {('forward', 'backward')[direction]}"
+                require(tally[place, "woven"] or tally[place, "field-pair"], f"{where} is missing")
+                require(tally[place, "at motion"] or not tally[place, "woven"],
+                        f"{where} has no woven block inside the film at its motion")
+    totals = Counter()
+    for (place, kind), count in tally.items():
+        totals[kind] += count
+    return case, (f"{totals['woven']} woven blocks true to the film, {totals['at motion']} of them "
+                  f"at its motion, {totals['field-pair']} field-pair")
+
+
 MAKERS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -567,6 +706,7 @@ MAKERS = {
     "lanes5_range": lambda: range_case("lanes5_range", 5),
     "lanes9_range": lambda: range_case("lanes9_range", 9),
     "lanes13_range": lambda: range_case("lanes13_range", 13),
+    "film_weave": film_weave,
 }
 
 
