@@ -15,7 +15,8 @@ module mode_decision (
     PLACE_NONE,
     PLACE_FIRST_A,
     PLACE_FIRST_B,
-    PLACE_SECOND,
+    PLACE_SECOND_A,
+    PLACE_SECOND_B,
     PLACE_THIRD
   } place_t;
 
@@ -29,16 +30,16 @@ module mode_decision (
     place = PLACE_NONE;
     if (lock == 2'd1) begin
       if (phase[0]) begin
-        place = PLACE_SECOND;
+        place = PLACE_SECOND_A;
       end else begin
         place = PLACE_FIRST_A;
       end
     end else if (lock == 2'd2) begin
       case (phase)
         3'd0: place = PLACE_FIRST_A;
-        3'd1: place = PLACE_SECOND;
+        3'd1: place = PLACE_SECOND_A;
         3'd2: place = PLACE_FIRST_B;
-        3'd3: place = PLACE_SECOND;
+        3'd3: place = PLACE_SECOND_B;
         3'd4: place = PLACE_THIRD;
         default: place = PLACE_NONE;
       endcase
@@ -64,9 +65,13 @@ module mode_decision (
         woven_next = ~direction;
         partner_next = ~direction;
       end
-      PLACE_SECOND: begin
+      PLACE_SECOND_A: begin
         woven_next = 1'b1;
         reference_next = ~direction;
+      end
+      PLACE_SECOND_B: begin
+        woven_next = 1'b1;
+        reference_next = 1'b1;
       end
       PLACE_THIRD: begin
         woven_next = direction;
