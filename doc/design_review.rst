@@ -38,7 +38,7 @@ First review
      - In 3:2 film the previous frame of a repeated third field lies at distances 3 and 4, outside the window.
      - medium
      - The mode table matches those blocks as field pairs, and gives the rule for both pass directions.
-     - ``film32`` in both directions
+     - ``film32`` in both directions; ``film_weave``, which holds every woven block of 3:2 and 2:2 film in both directions to the film's own frames
    * - 5
      - 16-bit region sums saturated on ordinary pictures, so 2:2 film never locked.
      - medium
