@@ -72,7 +72,8 @@
       "+test=region_sums",
       "+test=vertical_range",
       "+test=reset_queue",
-      "+test=film_weave"
+      "+test=film_weave",
+      "+test=stray_header"
     ],
     "timescale": "1ns/1ps"
   },

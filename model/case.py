@@ -7,6 +7,7 @@ WRITE = 0x01
 READ = 0x02
 CORE_RESET = 0x03
 CFG_RESET = 0x04
+UNDEFINED = 0x05
 END = 0xFF
 
 
@@ -21,6 +22,7 @@ class Case:
         self.expected = []
         self.results = []
         self.passes = []
+        self.stretch = None
 
     def event(self, kind, address=0, data=0, expect_index=0):
         self.events.append((kind, len(self.beats), expect_index, address, data))
@@ -52,6 +54,13 @@ class Case:
         self.registers.reset()
         self.event(CFG_RESET, address, self.registers.read(address, self.core))
 
+    # the beats of an undefined stretch never reach the model, up to the first pass header after
+    # its first beat; a pass header that cuts a pass short opens the stretch itself
+    def undefined(self):
+        self.event(UNDEFINED, expect_index=len(self.expected))
+        self.core.drop_until_pass()
+        self.stretch = len(self.beats)
+
     def send(self, packet, hooks=None):
         # hooks[k] runs before beat k of the packet
         for position, (tdata, tuser, tlast) in enumerate(packet):
@@ -59,7 +68,11 @@ class Case:
                 hooks[position]()
             if tuser and tdata & 0xF == 1:
                 self.passes.append(len(self.beats))
+                if self.stretch is not None and len(self.beats) > self.stretch:
+                    self.stretch = None
             self.beats.append((tdata, tuser, tlast))
+            if self.stretch is not None:
+                continue
             for result in self.core.beat(tdata, tuser, tlast, self.registers):
                 self.results.append(result)
                 self.expected.append((result.word, result.last))

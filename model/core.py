@@ -109,6 +109,12 @@ class Core:
         self.tags = np.full((3, LINES, COLUMNS), -1, np.int64)
         self.row_serial = 0
 
+    # malformed fetch traffic leaves the result undefined until the next pass packet, so its beats
+    # are dropped as after a core reset, and the pass header starts the pass afresh
+    def drop_until_pass(self):
+        self.packet = []
+        self.expect = None
+
     def status(self):
         return int(self.pass_open) | self.cadence.fields[0] << 4 | self.cadence.fields[1] << 8
 

@@ -16,6 +16,9 @@ from .registers import (ID, CONTROL, STATUS, VECTOR_COUNT, PICTURE0, PICTURE1, P
                         PENALTY1, REPEAT_MAX, MOTION_MIN, FRAME_MAX)
 from .vectors import FIELD_PAIR, WOVEN, NO_LOCK, LOCK_22, LOCK_32, pack_vector, unpack_word
 from .video import Cut, Film, Moving, Scene, Stripes, texture
+from .case import UNDEFINED
+from .core import Core, UPDATES
+from .vectors import clamp, convert, unpack_vector
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MODES = {FIELD_PAIR: "field-pair", WOVEN: "woven"}
@@ -688,6 +691,102 @@ def film_weave():
         totals[kind] += count
     return case, (f"{totals['woven']} woven blocks true to the film, {totals['at motion']} of them "
                   f"at its motion, {totals['field-pair']} field-pair")
+# the first block after an undefined stretch takes the winner of the last block evaluated as a
+# valid left candidate and as the base of its updates
+class StaleLeftCore(Core):
+    stale = False
+
+    def drop_until_pass(self):
+        super().drop_until_pass()
+        self.stale = True
+
+    def candidates(self, column, mode):
+        vectors = super().candidates(column, mode)
+        if column or not self.stale:
+            return vectors
+        self.stale = False
+        vx, vy, source, valid = unpack_vector(self.left)
+        require(valid, "no winner before the undefined stretch")
+        left = convert(vx, vy, source, mode)
+        updates = [(left[0] + dx, left[1] + dy) for dx, dy in UPDATES[:2]]
+        return ([clamp(*left, mode, self.h) + (True,)] + vectors[1:6]
+                + [clamp(*update, mode, self.h) + (True,) for update in updates])
+
+
+def stray_traffic(name, lanes, core):
+    case = Case(name, lanes)
+    case.core = core(lanes)
+    sizes = {0: (3, 1), 1: (3, 2)}
+    case.write(PICTURE0, picture(*sizes[0], 1, 1))
+    case.write(PICTURE1, picture(*sizes[1], 1, 1))
+    case.write(PENALTY0, 0xFFFFFF00)
+    case.write(PENALTY1, 0xFFFFFFFF)
+    pattern = texture(770, radius=2, low=120, high=123)
+    scenes = {stream: Scene(*size, Moving(pattern, 5, 1)) for stream, size in sizes.items()}
+    rng = np.random.default_rng(771)
+
+    def unknown(kind, beats):
+        packet = [(kind | random_vector(rng) << 4, 1, int(beats == 1))]
+        packet += [(random_vector(rng), 0, int(beat == beats - 1)) for beat in range(1, beats)]
+        return packet
+
+    # stream, direction, packets sent in order, malformed packets; a pass of 3 x 1 blocks is the
+    # pass packet, the row packet and blocks 0 to 2, and one of 3 x 2 goes on with the second row
+    plan = [
+        # block packet where a pass header belongs
+        (0, 0, None, lambda packets: [packets[-1]]),
+        (1, 1, None, None),
+        # unknown kind with the pass kind's low bits, in mid-row
+        (0, 1, 4, lambda packets: [unknown(0x5, 19)]),
+        (1, 0, None, None),
+        # block packet where the row header belongs
+        (1, 0, 5, lambda packets: [packets[6]]),
+        (0, 0, None, None),
+        # row packet where a block header belongs
+        (1, 1, 3, lambda packets: [packets[5]]),
+        (0, 1, None, None),
+        # extra block packet in mid-row
+        (0, 0, 3, lambda packets: [packets[2]]),
+        (1, 1, None, None),
+        # pass cut short by a pass header, whose own pass is undefined too
+        (1, 0, 7, lambda packets: packets),
+        (0, 0, None, None),
+    ]
+    for n, (stream, direction, cut, malformed) in enumerate(plan, 20):
+        width, height = sizes[stream]
+        vectors = {(column, row): random_vector(rng) for row in range(height + 1)
+                   for column in range(256)}
+        fetch = FetchEngine(scenes[stream], seed=n)
+        packets = list(fetch.pass_packets(n, stream, direction, 0, width, height,
+                                          lambda column, row: vectors[column, row]))
+        for packet in packets[:cut]:
+            case.send(packet)
+        if malformed is not None:
+            case.undefined()
+            for packet in malformed(packets):
+                case.send(packet)
+    return case, pattern
+
+
+# with PENALTY0 at 0xFFFFFF00, PENALTY1 at 0xFFFFFFFF and levels spanning 3, every SAD is at most
+# 192, so any valid left candidate wins at cost 192 or less against 255 or more for the rest. A
+# stale left at c = 0 therefore shows as candidate 0 whatever winner it holds.
+def stray_header(name="stray_header", lanes=DESIGN_LANES):
+    case, pattern = stray_traffic(name, lanes, Core)
+    stale, _ = stray_traffic(name, lanes, StaleLeftCore)
+    require(int(pattern.max()) - int(pattern.min()) <= 3, "levels span more than 3")
+    resumes = [event[2] for event in case.events if event[0] == UNDEFINED]
+    require(len(resumes) == 6, f"{len(resumes)} undefined stretches")
+    require(len(stale.expected) == len(case.expected), "the stale run sends other blocks")
+    firsts = [case.results[index] for index in resumes]
+    require(all(r.column == 0 and r.row == 0 and r.index != 0 and r.cost >= 255 for r in firsts),
+            "block (0, 0) after a stretch")
+    require({(r.stream, r.direction) for r in firsts} == {(0, 0), (0, 1), (1, 0), (1, 1)},
+            "passes after the stretches need both streams and both directions")
+    for index in resumes:
+        require(stale.results[index].index == 0 and stale.expected[index] != case.expected[index],
+                f"a stale left would not change vector {index}")
+    return case, f"stretches resume at vectors {resumes}"
 
 
 MAKERS = {
@@ -707,6 +806,8 @@ MAKERS = {
     "lanes9_range": lambda: range_case("lanes9_range", 9),
     "lanes13_range": lambda: range_case("lanes13_range", 13),
     "film_weave": film_weave,
+    "stray_header": stray_header,
+    "lanes13_stray_header": lambda: stray_header("lanes13_stray_header", 13),
 }
 
 
@@ -728,6 +829,13 @@ def build(selection, folder=CASES):
             if (folder / name / file).exists() and (folder / "range" / file).exists():
                 require((folder / name / file).read_bytes() == (folder / "range" / file).read_bytes(),
                         f"{name}/{file} differs from range")
+
+    # lanes13_stray_header must carry exactly the traffic of stray_header
+    for file in ("fetch.hex", "events.hex"):
+        if (folder / "lanes13_stray_header" / file).exists() and (folder / "stray_header" / file).exists():
+            require((folder / "lanes13_stray_header" / file).read_bytes()
+                    == (folder / "stray_header" / file).read_bytes(),
+                    f"lanes13_stray_header/{file} differs from stray_header")
 
 
 if __name__ == "__main__":

@@ -277,3 +277,21 @@ def test_committed_cases_are_current(tmp_path):
     for name in ("registers", "cfg_reset"):
         for file in ("fetch.hex", "expect.hex", "events.hex"):
             assert (tmp_path / name / file).read_bytes() == (CASES / name / file).read_bytes()
+
+
+def test_undefined_stretch_drops_beats_until_a_pass_header():
+    scene = Scene(4, 1, Moving(texture(72), 2, 0))
+    packets = list(FetchEngine(scene).pass_packets(3, 0, 0, 0, 4, 1, lambda column, row: 0))
+    fresh = Case("test")
+    fresh.write(PICTURE0, picture(4, 1, 2, 1))
+    for packet in packets:
+        fresh.send(packet)
+    case = Case("test")
+    case.write(PICTURE0, picture(4, 1, 2, 1))
+    for packet in packets[:3]:
+        case.send(packet)
+    case.undefined()
+    for packet in [packets[1], packets[2]] + packets:
+        case.send(packet)
+    assert case.events[-1][:3] == (0x05, 33 + 421 + 19, 1)
+    assert [r.word for r in case.results[1:]] == [r.word for r in fresh.results]

@@ -35,6 +35,7 @@ module motion_estimator_port_checks (
   input logic [511:0] pass_out_data,
   input logic pass_out_valid,
   input logic [3:0] pass_out_tag,
+  input logic undefined,
   input logic quiet,
   output logic failed
 );
@@ -231,8 +232,12 @@ module motion_estimator_port_checks (
                                                    previous_vector_tdata, vector_tdata));
     end
 
-    if (core_edges > 2 && !core_in_reset && vector_tvalid && vector_tready)
+    if (core_edges > 2 && !core_in_reset && vector_tvalid && vector_tready && !undefined)
       check_vector_word();
+
+    // the words of an undefined stretch are not checked, and the next word must start a pass
+    if (undefined)
+      have_previous_vector = 0;
 
     // pass-through, two edges of latency in every state
     if (core_edges > 2) begin

@@ -19,6 +19,7 @@ module motion_estimator_tb;
   localparam int QUIET_CYCLES = 500;
   localparam int STALL_CYCLES = 20000;
   localparam int AXI_TIMEOUT_CYCLES = 1000;
+  localparam int UNDEFINED_IDLE_CYCLES = 2000;
 
   // back-pressure alternates runs of flow and of pause, and one pause in four is long enough
   // to starve the staging buffer or fill the output queue in the middle of a block
@@ -38,6 +39,7 @@ module motion_estimator_tb;
   localparam logic [7:0] EVENT_READ = 8'h02;
   localparam logic [7:0] EVENT_CORE_RESET = 8'h03;
   localparam logic [7:0] EVENT_CFG_RESET = 8'h04;
+  localparam logic [7:0] EVENT_UNDEFINED = 8'h05;
   localparam logic [7:0] EVENT_END = 8'hFF;
 
   // register map and reset values
@@ -110,6 +112,7 @@ module motion_estimator_tb;
 
   logic check_failed;
   logic run_finished;
+  logic undefined_open;
 
   motion_estimator_port_checks port_checks (
     .core_clk(core_clk),
@@ -148,6 +151,7 @@ module motion_estimator_tb;
     .pass_out_data(pass_out_data),
     .pass_out_valid(pass_out_valid),
     .pass_out_tag(pass_out_tag),
+    .undefined(undefined_open),
     .quiet(run_finished),
     .failed(check_failed)
   );
@@ -188,6 +192,11 @@ module motion_estimator_tb;
   int core_resets_ahead;
   int queue_resets;
   longint held_word_edge;
+
+  // undefined stretch, from a malformed header to the next pass header
+  int undefined_resume;
+  int undefined_end;
+  int undefined_words;
 
   // register port agent
   typedef enum logic [1:0] {
@@ -373,6 +382,14 @@ module motion_estimator_tb;
         fail($sformatf("events.hex line %0d names expect index %0d beyond expect.hex", i + 1, event_words[i][63:44]));
         return;
       end
+      if (event_words[i][95:88] == EVENT_UNDEFINED && int'(event_words[i][63:44]) > expect_count) begin
+        fail($sformatf("events.hex line %0d names expect index %0d beyond expect.hex", i + 1, event_words[i][63:44]));
+        return;
+      end
+      if (event_words[i][95:88] == EVENT_UNDEFINED && next_pass_header(int'(event_words[i][87:64]) + 1) < 0) begin
+        fail($sformatf("events.hex line %0d opens an undefined stretch that no pass header ends", i + 1));
+        return;
+      end
     end
     for (int i = 0; i < event_count; i++)
       if (event_words[i][95:88] == EVENT_CORE_RESET)
@@ -380,6 +397,13 @@ module motion_estimator_tb;
     $display("case %s: %0d fetch beats, %0d vectors, %0d events", test_name, fetch_count, expect_count, event_count);
     loaded = 1;
   endtask
+
+  function automatic int next_pass_header(int beat);
+    for (int i = beat; i < fetch_count; i++)
+      if (fetch_words[i][257] && fetch_words[i][3:0] == 4'd1)
+        return i;
+    return -1;
+  endfunction
 
   // register port
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
@@ -726,6 +750,11 @@ module motion_estimator_tb;
         end
         EVENT_CFG_RESET: register_queue.push_back('{kind: REQUEST_CFG_RESET, address: address, data: data,
                                                     strobes: 4'h0});
+        EVENT_UNDEFINED: begin
+          undefined_open = 1;
+          undefined_resume = int'(event_words[index][63:44]);
+          undefined_end = next_pass_header(beat + 1);
+        end
         default: fail($sformatf("events.hex line %0d has unknown kind 0x%02h", index + 1, kind));
       endcase
     end
@@ -736,6 +765,21 @@ module motion_estimator_tb;
       fetch_tdata[32*i +: 32] = $urandom;
     fetch_tlast = 1'($urandom);
     fetch_tuser = 1'($urandom);
+  endtask
+
+  // the stretch ends at a pass header, offered only after the fetch stream has been idle long enough
+  // for every word of the stretch to leave
+  task automatic close_undefined();
+    repeat (UNDEFINED_IDLE_CYCLES) begin
+      drive_fetch_junk();
+      wait_core_drive();
+    end
+    if (expect_pointer < undefined_resume)
+      fail($sformatf("only %0d of the %0d vectors before the undefined stretch arrived", expect_pointer,
+                     undefined_resume));
+    $display("undefined stretch up to beat %0d: %0d vectors discarded", undefined_end, undefined_words);
+    undefined_open = 0;
+    undefined_words = 0;
   endtask
 
   task automatic drive_fetch_stream();
@@ -758,6 +802,8 @@ module motion_estimator_tb;
             event_index++;
           run_events(beat, first_index, event_index);
         end
+        if (undefined_open && beat == undefined_end)
+          close_undefined();
         if (beat == 0 && !register_port_idle()) begin
           wait_register_port_idle();
           wait_core_drive();
@@ -809,6 +855,13 @@ module motion_estimator_tb;
     logic [64:0] actual;
     logic [64:0] expected;
     actual = {vector_tlast, vector_tdata};
+    if (undefined_open && expect_pointer >= undefined_resume) begin
+      undefined_words++;
+      vector_transfers++;
+      vectors_since_core_reset++;
+      last_progress_edge = core_edge_count;
+      return;
+    end
     if (reset_boundary_pending && expect_pointer >= reset_boundary)
       fail($sformatf("vector %0d arrived before the core reset, beyond the interrupted traffic: %s",
                      expect_pointer, describe_vector(actual)));
@@ -934,6 +987,10 @@ module motion_estimator_tb;
     core_resets_ahead = 0;
     queue_resets = 0;
     held_word_edge = 0;
+    undefined_open = 0;
+    undefined_resume = 0;
+    undefined_end = 0;
+    undefined_words = 0;
     register_busy = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
