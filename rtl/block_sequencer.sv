@@ -29,6 +29,7 @@ module block_sequencer (
   output logic [2:0]        block_slot,
   output logic [2:0]        block_phase,
   output logic [7:0]        column,
+  output logic              first_in_row,
   output logic              last_in_row,
   output logic              woven,
   output logic              partner,
@@ -387,6 +388,7 @@ module block_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       column <= '0;
+      first_in_row <= 1'b0;
       block_row <= '0;
       region <= '0;
       woven <= 1'b0;
@@ -398,6 +400,7 @@ module block_sequencer (
       block_temporal <= '0;
     end else if (start_block) begin
       column <= next_column;
+      first_in_row <= (next_column == 8'd0);
       block_row <= row;
       region <= query_region;
       woven <= decision_woven;

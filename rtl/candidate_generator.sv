@@ -7,6 +7,7 @@ module candidate_generator #(
   input  logic [2:0]  block_slot,
   input  logic [2:0]  block_phase,
   input  logic [7:0]  column,
+  input  logic        first_in_row,
   input  logic        last_in_row,
   input  logic        woven,
   output logic        candidate_valid,
@@ -16,7 +17,6 @@ module candidate_generator #(
   input  logic [7:0]  winner_vx,
   input  logic [5:0]  winner_vy,
   input  logic        finished_woven,
-  input  logic        finished_last_in_row,
   input  logic [7:0]  finished_column,
   input  logic [15:0] finished_temporal,
   input  logic        next_woven,
@@ -203,8 +203,12 @@ module candidate_generator #(
     end
   end
 
-  // left candidate of the next block, taken from this block's winner
+  // left candidate of the next block, taken from this block's winner; the block
+  // being evaluated decides by its own column whether there is a left block, so a
+  // pass cut short leaves nothing behind for the next one
   logic [7:0] left_vy_converted;
+  logic [7:0] left_base_vx;
+  logic [7:0] left_base_vy;
   logic [7:0] base_vx;
   logic [7:0] base_vy;
 
@@ -213,19 +217,17 @@ module candidate_generator #(
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid[2] <= 1'b0;
-      base_vx <= '0;
-      base_vy <= '0;
+      left_base_vx <= '0;
+      left_base_vy <= '0;
     end else if (winner_final) begin
-      slot_valid[2] <= ~finished_last_in_row;
-      if (finished_last_in_row) begin
-        base_vx <= '0;
-        base_vy <= '0;
-      end else begin
-        base_vx <= winner_vx;
-        base_vy <= left_vy_converted;
-      end
+      slot_valid[2] <= 1'b1;
+      left_base_vx <= winner_vx;
+      left_base_vy <= left_vy_converted;
     end
   end
+
+  assign base_vx = first_in_row ? 8'd0 : left_base_vx;
+  assign base_vy = first_in_row ? 8'd0 : left_base_vy;
 
   logic [7:0] left_vx;
   logic [5:0] left_vy;
@@ -316,9 +318,13 @@ module candidate_generator #(
       candidate_vx <= '0;
       candidate_vy <= '0;
     end else if ((next_slot == 3'd2) && winner_final) begin
-      candidate_valid <= ~finished_last_in_row;
+      candidate_valid <= ~first_in_row;
       candidate_vx <= left_vx;
       candidate_vy <= left_vy;
+    end else if (next_slot == 3'd2) begin
+      candidate_valid <= slot_valid[2] & ~first_in_row;
+      candidate_vx <= slot_vx[2];
+      candidate_vy <= slot_vy[2];
     end else begin
       candidate_valid <= slot_valid[next_slot];
       candidate_vx <= slot_vx[next_slot];

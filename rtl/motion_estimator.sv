@@ -252,6 +252,7 @@ module motion_estimator #(
   logic [2:0]        block_slot;
   logic [2:0]        block_phase;
   logic [7:0]        column;
+  logic              first_in_row;
   logic              last_in_row;
   logic              woven;
   logic              partner;
@@ -329,6 +330,7 @@ module motion_estimator #(
     .block_slot           (block_slot),
     .block_phase          (block_phase),
     .column               (column),
+    .first_in_row         (first_in_row),
     .last_in_row          (last_in_row),
     .woven                (woven),
     .partner              (partner),
@@ -638,6 +640,7 @@ module motion_estimator #(
     .block_slot           (block_slot),
     .block_phase          (block_phase),
     .column               (column),
+    .first_in_row         (first_in_row),
     .last_in_row          (last_in_row),
     .woven                (woven),
     .candidate_valid      (candidate_valid),
@@ -647,7 +650,6 @@ module motion_estimator #(
     .winner_vx            (winner_vx),
     .winner_vy            (winner_vy),
     .finished_woven       (finished_woven),
-    .finished_last_in_row (finished_last_in_row),
     .finished_column      (finished_column),
     .finished_temporal    (finished_temporal),
     .next_woven           (next_woven),
