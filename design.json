@@ -73,7 +73,8 @@
       "+test=vertical_range",
       "+test=reset_queue",
       "+test=film_weave",
-      "+test=stray_header"
+      "+test=stray_header",
+      "+test=stall_reset"
     ],
     "timescale": "1ns/1ps"
   },

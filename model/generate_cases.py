@@ -787,6 +787,83 @@ def stray_header(name="stray_header", lanes=DESIGN_LANES):
         require(stale.results[index].index == 0 and stale.expected[index] != case.expected[index],
                 f"a stale left would not change vector {index}")
     return case, f"stretches resume at vectors {resumes}"
+STALL_RESET = 0x06
+
+# stall, picture, vectors before a vector stall or (block, window beats) for a fetch stall, stall
+# cycles, edges with the pin low, fall and rise in sixteenths of a period, rest of the cut pass sent on
+STALL_TRIALS = (
+    ("vector", (12, 1), 1, 300, 1, 1, 15, False),
+    ("fetch", (6, 1), (2, 3), 100, 1, 5, 3, False),
+    ("vector", (10, 1), 2, 450, 1, 8, 8, True),
+    ("fetch", (4, 2), (5, 7), 200, 1, 15, 1, True),
+    ("vector", (11, 1), 3, 600, 1, 11, 5, False),
+    ("fetch", (12, 1), (9, 11), 300, 1, 3, 13, False),
+    ("vector", (12, 1), 2, 520, 1, 13, 10, True),
+    ("fetch", (3, 3), (4, 5), 250, 1, 7, 7, True),
+    ("vector", (10, 1), 1, 400, 2, 6, 12, False),
+    ("fetch", (8, 1), (0, 9), 150, 3, 10, 2, True),
+)
+
+
+def stall_settings(stall, cycles, edges, fall, rise, sent_on):
+    return (cycles | fall << 16 | rise << 20 | edges << 24 | (stall == "fetch") << 28
+            | (stall == "vector" and not sent_on) << 29)
+
+
+def stall_reset():
+    case = Case("stall_reset")
+    contents = [Moving(texture(760 + k), 4 * k - 7, k % 3 - 1) for k in range(4)]
+    scenes = {trial[1]: region_scene(*trial[1], 3, contents) for trial in STALL_TRIALS}
+    stream = Stream(case, 0, scenes, seed=14)
+    case.write(PICTURE0, picture(*STALL_TRIALS[0][1], 3, 1))
+    for number, (stall, size, point, cycles, edges, fall, rise, sent_on) in enumerate(STALL_TRIALS):
+        width, height = size
+        require(6 <= width * height <= 12 and 1 <= edges <= 3 and 0 < fall < 16 and 0 < rise < 16,
+                f"stall_reset trial {number}")
+        n = 2 * number
+        fetch = FetchEngine(scenes[size], seed=14 + 7919 * n)
+        packets = list(fetch.pass_packets(n, 0, 0, 1, width, height, stream.temporal_from_previous))
+        first = len(case.expected)
+        settings = stall_settings(stall, cycles, edges, fall, rise, sent_on)
+
+        def reset():
+            case.event(STALL_RESET, data=settings, expect_index=len(case.expected))
+            case.core.reset()
+
+        # the words after the first vectors of a vector stall are lost in the reset
+        if stall == "vector":
+            require(1 <= point <= 3 and 300 <= cycles <= 600 and width * height - point >= 8,
+                    f"vector stall of trial {number}")
+            for packet in packets:
+                case.send(packet)
+            del case.expected[first + point:]
+            del case.results[first + point:]
+            reset()
+        else:
+            block, beats = point
+            require(block < width * height and 3 <= beats <= 11 and 100 <= cycles <= 300,
+                    f"fetch stall of trial {number}")
+            cut = 2 + block + block // width
+            for packet in packets[:cut]:
+                case.send(packet)
+            case.send(packets[cut], {4 + beats: reset})
+            require(len(case.expected) - first == block,
+                    f"words before the fetch stall of trial {number}")
+            if sent_on:
+                for packet in packets[cut + 1:]:
+                    case.send(packet)
+        require(len(case.expected) == case.events[-1][2], f"no word after the reset of trial {number}")
+
+        following = STALL_TRIALS[number + 1][1] if number + 1 < len(STALL_TRIALS) else None
+        hooks = {0: lambda: case.write(PICTURE0, picture(*following, 3, 1))} if following else None
+        complete = stream.run(n + 1, 0, 1, size, at_row=hooks)
+        require(len(complete) == width * height and case.core.cadence.fields[0] == 1,
+                f"complete pass after trial {number}")
+    edges = Counter(trial[4] for trial in STALL_TRIALS)
+    stalls = Counter(trial[0] for trial in STALL_TRIALS)
+    require(stalls["vector"] >= 4 and stalls["fetch"] >= 4 and edges[2] and edges[3],
+            f"stall_reset trials {dict(stalls)} {dict(edges)}")
+    return case, f"{len(STALL_TRIALS)} stall resets, edges low {dict(sorted(edges.items()))}"
 
 
 MAKERS = {
@@ -802,6 +879,7 @@ MAKERS = {
     "region_sums": region_sums,
     "reset_queue": reset_queue,
     "vertical_range": vertical_range,
+    "stall_reset": stall_reset,
     "lanes5_range": lambda: range_case("lanes5_range", 5),
     "lanes9_range": lambda: range_case("lanes9_range", 9),
     "lanes13_range": lambda: range_case("lanes13_range", 13),

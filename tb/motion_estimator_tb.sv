@@ -35,11 +35,20 @@ module motion_estimator_tb;
   localparam int BLOCK_CYCLES = 40;
   localparam int QUEUE_OFFSET_FIRST = -2;
 
+  // a vector stall must have held the fetch stream this long when the pin falls, to show that the
+  // core stalled and did not just run out of beats
+  localparam int STALL_HELD_CYCLES = 50;
+
+  // the pass start writes the 256 words of both vector memories from the 32 temporal beats, so the
+  // pass packet of an empty core is in well within this many cycles of its header
+  localparam int PASS_PACKET_CYCLES = 300;
+
   localparam logic [7:0] EVENT_WRITE = 8'h01;
   localparam logic [7:0] EVENT_READ = 8'h02;
   localparam logic [7:0] EVENT_CORE_RESET = 8'h03;
   localparam logic [7:0] EVENT_CFG_RESET = 8'h04;
   localparam logic [7:0] EVENT_UNDEFINED = 8'h05;
+  localparam logic [7:0] EVENT_STALL_RESET = 8'h06;
   localparam logic [7:0] EVENT_END = 8'hFF;
 
   // register map and reset values
@@ -192,6 +201,12 @@ module motion_estimator_tb;
   int core_resets_ahead;
   int queue_resets;
   longint held_word_edge;
+  int stall_index;
+  int fetch_resume_beat;
+  longint last_fetch_edge;
+  longint last_reset_edge;
+  bit header_pending;
+  longint pass_header_edge;
 
   // undefined stretch, from a malformed header to the next pass header
   int undefined_resume;
@@ -390,10 +405,15 @@ module motion_estimator_tb;
         fail($sformatf("events.hex line %0d opens an undefined stretch that no pass header ends", i + 1));
         return;
       end
+      if (event_words[i][95:88] == EVENT_STALL_RESET && !stall_reset_valid(i)) begin
+        fail($sformatf("events.hex line %0d is not a valid stall reset", i + 1));
+        return;
+      end
     end
     for (int i = 0; i < event_count; i++)
       if (event_words[i][95:88] == EVENT_CORE_RESET)
         core_resets_ahead++;
+    stall_index = next_stall_reset(0);
     $display("case %s: %0d fetch beats, %0d vectors, %0d events", test_name, fetch_count, expect_count, event_count);
     loaded = 1;
   endtask
@@ -692,6 +712,76 @@ module motion_estimator_tb;
     wait_core_drive();
   endtask
 
+  // stall resets
+  // data bits 15:0 give the stall in cycles, 19:16 and 23:20 the fall and the rise of the pin in
+  // sixteenths of a period after an edge, and 25:24 the edges that sample it low. Bit 28 stalls
+  // fetch_tvalid instead of vector_tready, and with bit 29 the fetch stream goes on at the event's
+  // beat once the beat that it offered at the reset has been taken.
+  function automatic bit stall_reset_valid(int index);
+    logic [31:0] settings;
+    settings = event_words[index][31:0];
+    return settings[15:0] != 0 && settings[19:16] != 0 && settings[23:20] != 0 && settings[25:24] != 0
+           && !(settings[28] && settings[29]) && int'(event_words[index][63:44]) <= expect_count;
+  endfunction
+
+  function automatic int next_stall_reset(int first);
+    for (int i = first; i < event_count; i++)
+      if (event_words[i][95:88] == EVENT_STALL_RESET)
+        return i;
+    return event_count;
+  endfunction
+
+  // vector_tready is held low from the transfer of the word before the event's expect index
+  function automatic bit vector_stall_due();
+    return stall_index < event_count && event_words[stall_index][95:88] == EVENT_STALL_RESET
+           && !event_words[stall_index][28] && expect_pointer >= int'(event_words[stall_index][63:44]);
+  endfunction
+
+  task automatic apply_stall_reset(int index);
+    logic [31:0] settings;
+    int edges;
+    string stalled_port;
+    string edge_unit;
+    settings = event_words[index][31:0];
+    edges = int'(settings[25:24]);
+    stalled_port = settings[28] ? "fetch_tvalid" : "vector_tready";
+    edge_unit = edges > 1 ? "edges" : "edge";
+    repeat (int'(settings[15:0]))
+      @(posedge core_clk);
+    #(period_ns * real'(settings[19:16]) / 16.0);
+    if (!settings[28] && !(fetch_tvalid && !fetch_tready && core_edge_count - last_fetch_edge >= STALL_HELD_CYCLES))
+      fail($sformatf("the vector stall of events.hex line %0d has not held the fetch stream for %0d cycles",
+                     index + 1, STALL_HELD_CYCLES));
+    $display("[core cycle %0d] stall reset of events.hex line %0d: %s low for %0d cycles, core_rst_n low across %0d %s",
+             core_edge_count, index + 1, stalled_port, settings[15:0], edges, edge_unit);
+    reset_boundary = int'(event_words[index][63:44]);
+    reset_boundary_pending = 1;
+    core_rst_n = 1'b0;
+    repeat (edges)
+      @(posedge core_clk);
+    #(period_ns * real'(settings[23:20]) / 16.0);
+    core_rst_n = 1'b1;
+    last_reset_edge = core_fall_edge + edges + 2;
+    header_pending = 1;
+    if (settings[29])
+      fetch_resume_beat = int'(event_words[index][87:64]);
+
+    // the next stall is armed an eighth of a period after the first edge that follows the release,
+    // ahead of the drivers, so vector_tready rises on that edge's drive whatever the phase of the rise
+    @(posedge core_clk);
+    #(core_drive_ns / 2.0);
+    stall_index = next_stall_reset(index + 1);
+    #(core_drive_ns / 2.0);
+  endtask
+
+  task automatic serve_vector_stalls();
+    forever begin
+      wait_core_drive();
+      if (vector_stall_due())
+        apply_stall_reset(stall_index);
+    end
+  endtask
+
   // called by the register agent between transactions, so the port is idle when the pin falls
   task automatic apply_cfg_reset(logic [11:0] address, logic [31:0] expected);
     @(posedge cfg_clk);
@@ -747,6 +837,14 @@ module motion_estimator_tb;
             place_queue_reset();
           apply_core_reset(int'(event_words[index][63:44]), queue_at_reset ? SHORT_RESET_CYCLES : CORE_RESET_CYCLES);
           core_resets_ahead--;
+        end
+        EVENT_STALL_RESET: begin
+          if (event_words[index][28])
+            apply_stall_reset(index);
+          else begin
+            wait (stall_index > index);
+            wait_core_drive();
+          end
         end
         EVENT_CFG_RESET: register_queue.push_back('{kind: REQUEST_CFG_RESET, address: address, data: data,
                                                     strobes: 4'h0});
@@ -824,8 +922,14 @@ module motion_estimator_tb;
           first_fetch_edge = core_edge_count;
         fetch_transfers++;
         last_progress_edge = core_edge_count;
+        last_fetch_edge = core_edge_count;
         beat++;
         offered = 0;
+        if (fetch_resume_beat > beat) begin
+          if (event_index < event_count && int'(event_words[event_index][87:64]) < fetch_resume_beat)
+            fail($sformatf("events.hex line %0d falls in the beats dropped after a stall reset", event_index + 1));
+          beat = fetch_resume_beat;
+        end
       end
       #(core_drive_ns);
     end
@@ -844,6 +948,8 @@ module motion_estimator_tb;
       pass_in_valid = 1'($urandom);
       pass_in_tag = 4'($urandom);
       if (queue_at_reset && core_resets_ahead > 0 && vectors_since_core_reset >= 2)
+        vector_tready = 1'b0;
+      else if (vector_stall_due())
         vector_tready = 1'b0;
       else
         vector_tready = random_traffic ? next_flow(ready_pattern) : 1'b1;
@@ -896,6 +1002,34 @@ module motion_estimator_tb;
       if (reset_boundary_pending) begin
         expect_pointer = reset_boundary;
         reset_boundary_pending = 0;
+      end
+    end
+    // after a stall reset the core holds no word, and from the second edge after the last reset edge it
+    // takes every beat up to the next pass header, then the whole pass packet
+    if (header_pending && core_edge_count > last_reset_edge) begin
+      if (vector_tvalid) begin
+        fail($sformatf("vector_tvalid high %0d edges after the core reset, before the next pass header: %s",
+                       core_edge_count - last_reset_edge, describe_vector({vector_tlast, vector_tdata})));
+        header_pending = 0;
+      end else if (core_edge_count > last_reset_edge + 1 && !fetch_tready) begin
+        fail($sformatf("fetch_tready low %0d edges after the core reset, before the next pass header",
+                       core_edge_count - last_reset_edge));
+        header_pending = 0;
+      end else if (fetch_tvalid && fetch_tready && fetch_tuser && fetch_tdata[3:0] == 4'd1) begin
+        header_pending = 0;
+        pass_header_edge = core_edge_count;
+      end
+    end else if (pass_header_edge != 0) begin
+      if (vector_tvalid) begin
+        fail($sformatf("vector_tvalid high after the core reset, in the next pass packet: %s",
+                       describe_vector({vector_tlast, vector_tdata})));
+        pass_header_edge = 0;
+      end else if (fetch_tvalid && fetch_tready && fetch_tlast)
+        pass_header_edge = 0;
+      else if (core_edge_count - pass_header_edge > PASS_PACKET_CYCLES) begin
+        fail($sformatf("the pass packet after the core reset is not taken %0d cycles after its header",
+                       PASS_PACKET_CYCLES));
+        pass_header_edge = 0;
       end
     end
     if (core_edge_count > 2 && vector_tvalid && vector_tready)
@@ -991,6 +1125,12 @@ module motion_estimator_tb;
     undefined_resume = 0;
     undefined_end = 0;
     undefined_words = 0;
+    stall_index = 0;
+    fetch_resume_beat = 0;
+    last_fetch_edge = 0;
+    last_reset_edge = 0;
+    header_pending = 0;
+    pass_header_edge = 0;
     register_busy = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
@@ -1017,6 +1157,7 @@ module motion_estimator_tb;
       handle_failure();
       drive_free_running_inputs();
       serve_register_requests();
+      serve_vector_stalls();
     join_none
     load_case(loaded);
     if (!loaded) begin
