@@ -1,5 +1,6 @@
 rtl/reset_synchronizer.sv
 rtl/clock_gate.sv
+rtl/reset_clock_gate.sv
 rtl/pass_through.sv
 rtl/window_bank.sv
 rtl/vector_memory.sv

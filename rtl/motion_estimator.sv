@@ -172,7 +172,9 @@ module motion_estimator #(
     .window_pop      (window_pop)
   );
 
-  // global stall and the clock gates of the stallable regions
+  // global stall and the clock gates of the stallable regions; a reset opens the
+  // gates, because a stall copy clears only at the reset edge itself and a
+  // one-edge reset would otherwise miss every unit behind a closed gate
   logic [2:0] stall_field;
   logic       stall_array;
   logic       stall_south;
@@ -210,25 +212,28 @@ module motion_estimator #(
   );
 
   for (genvar d = 0; d < 3; d++) begin : g_field_gate
-    clock_gate u_clock_gate (
+    reset_clock_gate u_clock_gate (
       .clk         (core_clk),
       .enable      (~stall_field[d]),
       .scan_enable (scan_enable),
+      .reset       (core_reset),
       .gated_clk   (field_clock[d])
     );
   end
 
-  clock_gate u_array_clock_gate (
+  reset_clock_gate u_array_clock_gate (
     .clk         (core_clk),
     .enable      (~stall_array),
     .scan_enable (scan_enable),
+    .reset       (core_reset),
     .gated_clk   (array_clock)
   );
 
-  clock_gate u_control_clock_gate (
+  reset_clock_gate u_control_clock_gate (
     .clk         (core_clk),
     .enable      (~stall_south),
     .scan_enable (scan_enable),
+    .reset       (core_reset),
     .gated_clk   (control_clock)
   );
 
