@@ -112,7 +112,8 @@ Stall and clock gates
 ---------------------
 
 ``stall_control`` computes the stall each cycle and registers it in five copies, each with its own ``keep`` attribute.
-A copy drives the enable of one ``clock_gate`` at the root of its region's gated clock, and a gated register holds its value through a stall.
+A copy drives the enable of one ``reset_clock_gate`` at the root of its region's gated clock, and a gated register holds its value through a stall.
+The root gate's test input takes the core reset as well as ``scan_enable``, so a register behind it takes a reset at the edge that the interface description gives, stalled or not.
 
 .. list-table::
    :header-rows: 1

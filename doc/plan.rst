@@ -299,6 +299,7 @@ Stall and clock gating
 
 The stall is computed each cycle from the fetch and vector handshakes, the staging buffer's fill and the output queue's fill, and is registered once.
 Copies of the stall register, one for each floorplan region, drive the enables of the clock gates at the roots of the stallable subtrees.
+The synchronized core reset opens those gates on their test input, so that a reset during a stall reaches every register behind them.
 A stall cycle therefore takes one clock edge from every stallable register and from all nine macros.
 A stalled macro keeps its read data, which its read-data register takes on the first edge after the stall.
 The pass-through, the stall logic, the stream interface registers and the ``cfg_clk`` domain are on free-running branches.
@@ -419,7 +420,7 @@ Scan
 Every flop but the reset synchronizers is a scan flop, stitched by location after placement into 16 chains, 15 on ``core_clk`` and one on ``cfg_clk``.
 Once the tree is built each chain is ordered again with the same flops: the flops of one leaf net follow each other, and the leaves follow a nearest-neighbour path from the chain's start.
 Only the hops between leaves then see clock skew.
-Clock gates take ``scan_enable`` on their test enable.
+Clock gates take ``scan_enable`` on their test enable, and the root gates of the stallable subtrees take it ORed with the core reset.
 
 Sizing parameter
 ----------------
