@@ -63,19 +63,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=core_reset",
+      "+test=core_reset,stall_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=film32",
+      "+test=film32,film_weave",
       "+test=film22",
       "+test=streams",
       "+test=range",
       "+test=region_sums",
       "+test=vertical_range",
-      "+test=reset_queue",
-      "+test=film_weave",
-      "+test=stray_header",
-      "+test=stall_reset"
+      "+test=reset_queue,stray_header"
     ],
     "timescale": "1ns/1ps"
   },

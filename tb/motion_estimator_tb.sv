@@ -174,6 +174,8 @@ module motion_estimator_tb;
   int event_count;
 
   // options
+  string test_list;
+  string case_names [$];
   string test_name;
   string case_folder;
   real period_ns;
@@ -188,6 +190,8 @@ module motion_estimator_tb;
   int failure_count;
   longint core_edge_count;
   longint cfg_edge_count;
+  longint case_first_edge;
+  longint run_limit_cycles;
   longint last_progress_edge;
   longint first_fetch_edge;
   longint workload_vector_edge;
@@ -1068,54 +1072,44 @@ module motion_estimator_tb;
     end
   endtask
 
-  task automatic run_watchdog(longint limit_cycles);
+  // each case adds its share to run_limit_cycles as it is loaded, and the wait is extended while
+  // the limit grows
+  task automatic run_watchdog();
     fork
       begin
-        #(real'(limit_cycles) * period_ns);
-        fail($sformatf("watchdog: run longer than %0d core_clk cycles", limit_cycles));
+        longint waited;
+        waited = 0;
+        while (waited < run_limit_cycles) begin
+          longint remaining;
+          remaining = run_limit_cycles - waited;
+          #(real'(remaining) * period_ns);
+          waited += remaining;
+        end
+        fail($sformatf("watchdog: run longer than %0d core_clk cycles", run_limit_cycles));
       end
     join_none
   endtask
 
-  initial begin : main
-    bit loaded;
-    int idle;
+  function automatic void split_case_names(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
-    core_clk = 1'b0;
-    cfg_clk = 1'b0;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    fetch_tdata = '0;
-    fetch_tvalid = 1'b0;
-    fetch_tlast = 1'b0;
-    fetch_tuser = 1'b0;
-    vector_tready = 1'b0;
-    axil_awaddr = '0;
-    axil_awvalid = 1'b0;
-    axil_wdata = '0;
-    axil_wstrb = '0;
-    axil_wvalid = 1'b0;
-    axil_bready = 1'b0;
-    axil_araddr = '0;
-    axil_arvalid = 1'b0;
-    axil_rready = 1'b0;
-    pass_in_data = '0;
-    pass_in_valid = 1'b0;
-    pass_in_tag = '0;
-    scan_enable = 1'b0;
-    scan_in = '0;
-    run_finished = 0;
-    failure_count = 0;
-    core_edge_count = 0;
-    cfg_edge_count = 0;
-    last_progress_edge = 0;
+  // bench state of one case
+  task automatic clear_case_state();
+    case_first_edge = core_edge_count;
+    last_progress_edge = core_edge_count;
     first_fetch_edge = 0;
     workload_vector_edge = 0;
     fetch_transfers = 0;
     vector_transfers = 0;
     vectors_since_core_reset = 0;
     expect_pointer = 0;
-    core_fall_edge = 0;
     reset_boundary_pending = 0;
     reset_boundary = 0;
     core_resets_ahead = 0;
@@ -1131,51 +1125,15 @@ module motion_estimator_tb;
     last_reset_edge = 0;
     header_pending = 0;
     pass_header_edge = 0;
-    register_busy = 0;
     write_accept_edge = 0;
     read_accept_edge = 0;
     fetch_count = 0;
     expect_count = 0;
     event_count = 0;
+  endtask
 
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
-    core_drive_ns = period_ns / 4.0;
-    cfg_drive_ns = period_ns / 2.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    random_traffic = test_name == "backpressure";
-    random_response_ready = random_traffic || test_name == "registers";
-    queue_at_reset = test_name == "reset_queue";
-    case_folder = {"tests/cases/", test_name};
-    $display("test %s, core_clk period %0.3f ns", test_name, period_ns);
-
-    start_clocks();
-    fork
-      handle_failure();
-      drive_free_running_inputs();
-      serve_register_requests();
-      serve_vector_stalls();
-    join_none
-    load_case(loaded);
-    if (!loaded) begin
-      #(period_ns);
-      wait (0);
-    end
-    run_watchdog(longint'(fetch_count) * 10 + longint'(expect_count) * 200 + 200000);
-
-    // reset both domains from time zero
-    repeat (INITIAL_RESET_CYCLES)
-      @(posedge core_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    @(posedge cfg_clk);
-    #(period_ns);
-    cfg_rst_n = 1'b1;
-    repeat (4)
-      wait_core_drive();
+  task automatic run_case();
+    int idle;
 
     if (test_name == "registers")
       test_register_port();
@@ -1211,7 +1169,99 @@ module motion_estimator_tb;
                  real'(workload_vector_edge - first_fetch_edge) / real'(WORKLOAD_BLOCKS));
     end
     $display("%0d fetch beats and %0d vectors in %0d core_clk cycles", fetch_transfers, vector_transfers,
-             core_edge_count);
+             core_edge_count - case_first_edge);
+  endtask
+
+  initial begin : main
+    bit loaded;
+
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fetch_tdata = '0;
+    fetch_tvalid = 1'b0;
+    fetch_tlast = 1'b0;
+    fetch_tuser = 1'b0;
+    vector_tready = 1'b0;
+    axil_awaddr = '0;
+    axil_awvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_araddr = '0;
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+    pass_in_data = '0;
+    pass_in_valid = 1'b0;
+    pass_in_tag = '0;
+    scan_enable = 1'b0;
+    scan_in = '0;
+    run_finished = 0;
+    failure_count = 0;
+    core_edge_count = 0;
+    cfg_edge_count = 0;
+    run_limit_cycles = 0;
+    core_fall_edge = 0;
+    register_busy = 0;
+    clear_case_state();
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_drive_ns = period_ns / 4.0;
+    cfg_drive_ns = period_ns / 2.0;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    split_case_names(test_list);
+    $display("test %s, core_clk period %0.3f ns", test_list, period_ns);
+
+    start_clocks();
+    fork
+      handle_failure();
+      drive_free_running_inputs();
+      serve_register_requests();
+      serve_vector_stalls();
+    join_none
+
+    foreach (case_names[index]) begin
+      // every case after the first starts from the same reset of both domains as the first
+      if (index > 0) begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        clear_case_state();
+      end
+
+      test_name = case_names[index];
+      random_traffic = test_name == "backpressure";
+      random_response_ready = random_traffic || test_name == "registers";
+      queue_at_reset = test_name == "reset_queue";
+      case_folder = {"tests/cases/", test_name};
+      load_case(loaded);
+      if (!loaded) begin
+        #(period_ns);
+        wait (0);
+      end
+      run_limit_cycles += longint'(fetch_count) * 10 + longint'(expect_count) * 200 + 200000;
+      if (index == 0)
+        run_watchdog();
+
+      // release both domains
+      repeat (INITIAL_RESET_CYCLES)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      @(posedge cfg_clk);
+      #(period_ns);
+      cfg_rst_n = 1'b1;
+      repeat (4)
+        wait_core_drive();
+
+      run_case();
+    end
     finish_pass();
   end
 
