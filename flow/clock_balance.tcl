@@ -191,7 +191,10 @@ proc sram_gate_names {} {
 # FF against the 40 ps of doc/plan.rst. An SRAM's gate that hangs behind the builder's delay
 # buffers is taken to the net ahead of them (the buffers stay for their other loads), so
 # the gate and its SRAMs come earlier; the leaf balance below then delays the gate's
-# registers back to the target, leaf by leaf, and the SRAMs keep the lead.
+# registers back to the target, leaf by leaf, and the SRAMs keep the lead. The gate skips
+# at most GATE_BYPASS_MAX buffers: after one skipped a chain of eleven, the leaf balance
+# hung up to ten buffers on each of its leaves, each about 23 ps at SS against the 18 ps
+# that it counts, and the gate's registers ended some 55 ps behind the rest of core_clk.
 proc bypass_gate_delay_buffers {} {
   set block [ord::get_db_block]
   set moved 0
@@ -207,10 +210,12 @@ proc bypass_gate_delay_buffers {} {
       lappend chain $driver
       set net [[$driver findITerm A] getNet]
     }
+    set chain [lrange $chain 0 [expr {$::env(GATE_BYPASS_MAX) - 1}]]
     set skipped [llength $chain]
     if {!$skipped} {
       continue
     }
+    set net [[[lindex $chain end] findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $net
     # a delay buffer left without loads goes, from the gate's end of the chain

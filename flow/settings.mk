@@ -51,6 +51,8 @@ export GATE_SIZES ?= x2 x4 x8DC
 export LEAF_TARGET_SHARE ?= 0.8
 export LEAF_DELAY_STEP ?= 18
 export GATE_DELAY_STEP ?= 40
+# delay buffers that an SRAM's clock gate may skip, ahead of the tree builder's balance
+export GATE_BYPASS_MAX ?= 2
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
 export HOLD_SETUP_RESERVE ?= 40
