@@ -12,7 +12,7 @@ The picture shows the routed block of the clean rebuild (run record 017; the dat
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 017 |
+| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 017 |
 | coverage, lines and branches | 90% | pass | sign-off `coverage`, record 017 |
 | mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, record 017 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
@@ -37,17 +37,15 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block is **signed off** on the database of the rebuild of run record 019: `make signoff` in a fresh clone at commit 5b2fe7a rebuilt every stage from an empty build folder (1 h 47 min to the views), and the sign-off run inside it ended `SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record` (runs/signoff_019.txt), with the figures of runs/signoff.csv unchanged.
-The project's own checks, which it ran next on the final database, all pass (runs/own_checks_019.txt).
-The hand-off views came out byte for byte as committed, and every figure of the table equals record 017's. `signoff run --release` on the same database in the same clone ended `SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/signoff_019_release.txt).
-Commits after 5b2fe7a change only records and this file.
-The pending list is empty.
+The RTL changed after the last sign-off: three design faults were mended (a 3:2 field at phase 3 matched against the wrong fields in a backward pass, a stale left candidate after malformed fetch traffic, and a core reset of one edge lost behind the clock gates during a stall), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020).
+The block at the present RTL is **not yet signed off**: its layout run with the present flow is in its ECO stage, and the sign-off figures of the table below are those of the previous RTL (records 017 to 019, commit 15d6311), which was signed off with `SIGNOFF PASS` (runs/signoff_019.txt, runs/signoff_019_release.txt).
+At the present commit, CI passes (16 passed, 0 failed, 16 minutes at commit e14c0ee, record 020), and on the present layout run's tree database the clock report passes (`core_clk` skew 47.1 ps at SS, 49.4 ps at FF).
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b), the reference model and the testbench with twelve runs; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
 
 The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
 On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
-`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`); run through `make` on the rebuilt database of record 019 it exited 0 in 46 minutes on 8 threads, clean in the second attempt.
+`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`); run through `make` on the rebuilt database of record 019 it exited 0 in 46 minutes on 8 threads, clean in the second attempt. Its plan names endpoints of the netlist of commit 15d6311 and runs at that commit; it is outside the build and CI, and it was not written again or run on the present netlist.
 
 What is open:
 
