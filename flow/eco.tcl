@@ -99,6 +99,14 @@ set last [expr {min($round, $::env(ECO_ROUNDS))}]
 # the mean at FF on the extracted routes than in the estimate that the stages before
 # routing repair on (release run), which no margin there could pay for at SS.
 source flow/hold_delays.tcl
+
+# the smallest hold cell costs about 49 ps at SS, which some scan inputs cannot pay. These
+# pins are judged here with the slow corner's cfg_clk phase window at FF too, so their
+# hold need is overstated, and sign-off, one corner at a time, found one of them 4 ps short
+# at TT; such an endpoint gets one BUFx2 instead, about 10 ps at FF
+set eco_small_cell BUFx2_ASAP7_75t_R
+set eco_small_delay 10
+
 proc eco_hold_plan {margin reserve} {
   set plan {}
   set short {}
@@ -111,6 +119,9 @@ proc eco_hold_plan {margin reserve} {
     set setup [get_property $pin slack_max]
     while {[llength $chain] && [chain_delay $chain] * $::hold_cell_slow_ratio > $setup - $reserve} {
       set chain [lrange $chain 1 end]
+    }
+    if {![llength $chain] && $::eco_small_delay * $::hold_cell_slow_ratio <= $setup - $reserve} {
+      set chain [list $::eco_small_cell]
     }
     if {![llength $chain]} {
       lappend short [get_full_name $pin]
