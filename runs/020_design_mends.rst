@@ -65,3 +65,56 @@ The placer then drew the five OR gates, the stall copies and the root gates into
 
 The reset was moved to the gates' test input, which kept each enable pin on its stall copy, and the clock balance now skips at most ``GATE_BYPASS_MAX`` (2) delay buffers: on a chain of eleven the leaf balance had hung up to ten BUFx4 on each leaf, each about 23 ps at SS against the 18 ps that it counts.
 Both earlier runs were stopped, the first in detailed routing and the second after global routing.
+
+The layout run that was signed off started at commit 2341dc9's netlist with the flow of commit e14c0ee (synthesis at 02:53, the tree rebuilt on the same placed database at 03:19, views at 05:22, on a replaced machine with an empty build folder for the stages before the tree).
+Global route ended without overflow at +7.7 ps setup and -22.2 ps hold on estimated wires, at one endpoint (``scan_in[15]`` to ``u_control_registers.picture1[28]_reg/SI``), and detailed route was clean after 21 iterations in 45.5 minutes on 12 threads.
+The ECO stage swapped 64 cells on 9 paths and inserted 11 hold delay cells at 11 endpoints; 2 endpoints were left short of setup slack, that scan input among them.
+Its first route attempt stopped on DRT-1231 at ``u_pass_through.first_stage[184]_reg/SE`` after 4 minutes, and the second, with ``net7333``'s wire off, was clean in 11 minutes.
+The views were then written again in the sign-off clone and came out byte for byte as in the run, and committed (commit 612ca4e).
+
+Sign-off
+--------
+
+``signoff run --record`` in a clone at commit 612ca4e on that build folder (about 36 minutes) ended::
+
+  SIGNOFF FAIL motion_estimator (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (runs/signoff.csv)
+     - record 019 (commit 5b2fe7a)
+     - this record (commit 612ca4e)
+   * - setup slack, SS
+     - +16.7 ps
+     - +13.1 ps
+   * - hold slack
+     - +8.4 ps
+     - -4.0 ps at TT, one endpoint
+   * - synthesized cells
+     - 47,640
+     - 47,728
+   * - cell area
+     - 8,643.4 um2
+     - 8,701.0 um2
+   * - wire length
+     - 575,561 um
+     - 579,260 um
+   * - power at the workload
+     - 62.8 mW
+     - 62.8 mW
+
+The two misses::
+
+  fail hold/func/TT: -0.004037 ns (at least 0), scan_in[15] to u_control_registers.picture1[28]_reg/SI; 1 of 22820 endpoints miss, by 0.004037 ns in all
+  fail slew/func/TT: 133.38 ps (at most 60), u_fetch_unpack.block_previous[203]_reg/CLK; 9 of 10797 pins over
+
+The same two fail in mode ``shift``.
+The hold miss is the scan input that the ECO stage had left short of setup slack: its one multi-corner session judges the pin with the slow corner's ``cfg_clk`` window at FF (-22.1 ps), and the smallest hold cell costs about 49 ps at SS, more than the pin's setup slack less the reserve.
+Commit 1c6914c gives such an endpoint one BUFx2 where its setup slack pays for that; on the same routed database the stage then planned cells at all 13 endpoints under 5 ps, none short, and that run had not reached sign-off when this record was written.
+The slew miss is on one leaf net of the staging buffer's previous-block gate: its BUFx12f drives 16 flops within 6 um of it and ``block_previous[203]_reg`` 30 um away; its cause and repair were not found in this record.
+Both stand in signoff/pending with their figures.
+
+Every one of the project's own checks passed on the same database beside the sign-off run (runs/own_checks_020.txt): ``core_clk`` register skew 55.4 ps at SS and 54.6 ps at FF, SRAM input leads 87.4 to 116.9 ps at SS and 47.4 to 66.7 ps at FF, all 16 scan chains shift (10,793 flops), no SLVT cell, and the ``LANES`` runs at 5, 9 and 13 with ``lanes13_stray_header``.
+CI passed at commit e14c0ee from a fresh clone with an empty HOME, 16 passed and 0 failed in 15 minutes 47 seconds.
+``signoff run --release`` was not run, and ``make signoff`` was not run from an empty build folder at any commit of this record: the stages up to placement ran from an empty folder at commit 2341dc9 and the rest in a copy at commit e14c0ee, with the same stage inputs as the committed flow.

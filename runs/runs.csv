@@ -77,3 +77,9 @@ signoff_019,5b2fe7a,signoff run --record (whole) inside make signoff,16.7,0,8.4,
 ci_5b2fe7a,5b2fe7a,ci,,,,,,,,"16 passed, 0 failed, 20 min from a fresh clone with an empty HOME, beside the rebuild (record 019)"
 signoff_019_release,5b2fe7a,signoff run --release (whole) on the database of record 019,16.7,0,8.4,0,0,8643,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 019)"
 eco_test_make_019,bf40279,"make eco-test ROUTE_THREADS=8 in the clone of record 019 (the 120-endpoint plan on the rebuilt routed database, through make)",,,,,0,,,"exit 0 in 46.3 min; attempt 1 DRT-1231 at block_current[146]_reg/SE (21 min); attempt 2 with net7424 off: 92, 4, 4, 1, 1, 0 violations, clean; beside signoff --release (record 019)"
+tree_enable_reset,,cts (tree),,,,,,,,"first layout of the mended RTL (a commit later amended) with the reset ORed into the root gates' enable pins: field gate 2 behind 11 builder delay buffers, core_clk register skew 89.6 ps at SS after the tree and 102.6 ps after global routing (limit 80); stopped in detailed routing (record 020)"
+tree_test_input,2341dc9,cts (tree),,,,,,,,"reset on the root gates' test input: core_clk register skew 75.7 ps at SS after the tree, field gate 2's registers 560 ps against 505 to 513; stopped in global routing (record 020)"
+tree_bypass_two,e14c0ee,cts (tree),10.9,0,-3.1,,,,,"clock balance skips at most 2 delay buffers: skew 47.1 ps at SS and 49.4 ps at FF on the same placed database; timing after tree repair (record 020)"
+layout_020,e14c0ee,route and ECO,7.7,0,-22.2,0,0,,,"grt +7.7/-22.2 ps (one scan input), route clean after 21 iterations (45.5 min, 12 threads), ECO 64 swaps on 9 paths and 11 hold cells, route attempt 2 clean after DRT-1231 in attempt 1 (record 020)"
+signoff_020,612ca4e,signoff --record,13.1,0,-4.0,0,0,8701,,"SIGNOFF FAIL: 27 passed; failed slack (hold at TT -4.0 ps, one endpoint) and clocks (clock slew 133.4 ps at TT on 9 pins, limit 60); own checks all pass, skew 55.4 ps SS and 54.6 ps FF (record 020)"
+ci_e14c0ee,e14c0ee,CI,,,,,,,,"16 passed, 0 failed, 15 min 47 s, empty HOME (record 020)"

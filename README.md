@@ -8,28 +8,29 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the clean rebuild (run record 017; the databases of records 018 and 019 give the same views and figures), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the layout of run record 020 (commit 612ca4e), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 017 |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 017 |
-| mutants, all and control | 85% and 70% | 90% and 95% (27 of 30, 19 of 20); survivors 3, 19, 28 and 94 change no port (record 010) | sign-off `mutants`, record 017 |
+| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 020 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 020 |
+| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 020 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 48,273 cells at `LANES` = 5 after synthesis (sign-off counts 44,069 against its ceiling of 100,000), 56,787 with the macros after scan, tree and repair | synthesis; sign-off `size`; `scripts/cell_census.tcl`, record 017 |
+| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 020 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +16.7 ps | sign-off `slack`, record 017 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | +8.4 ps at FF, +15.8 ps at SS, +16.5 ps at TT | sign-off `slack`, record 017 |
-| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,792 of 10,792 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 017 |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 68.1 ps and 57.7 ps | `scripts/clock_report.tcl`, record 017 |
-| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 86.2 to 107.0 ps at SS, 47.6 to 58.2 ps at FF (vector memories 55.8 and 56.1 ps) | `scripts/clock_report.tcl`, record 017 |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 017 |
-| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 017 |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 017 |
-| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 017 |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 017 |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 017 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--record` (29 passed) and with `--release` (30 passed), record 019; every one of the project's own checks passes | runs/signoff_019.txt, runs/signoff_019_release.txt, runs/own_checks_019.txt |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +13.1 ps | sign-off `slack`, record 020 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | **missed**: -4.0 ps at TT at one endpoint (scan input 15), +13.3 ps at FF, +38.1 ps at SS | sign-off `slack`, record 020 |
+| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 020 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 55.4 ps and 54.6 ps | `scripts/clock_report.tcl`, record 020 |
+| clock slew at TT | at most 60 ps | **missed**: 133.4 ps at 9 of 10,797 clock pins, on one leaf net | sign-off `clocks`, record 020 |
+| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.9 ps at SS, 47.4 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 020 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 020 |
+| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 020 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 020 |
+| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 020 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 020 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 020 |
+| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` at commit 612ca4e (27 passed; failed: slack, clocks), both misses on signoff/pending; every one of the project's own checks passes | runs/signoff_020.txt, runs/own_checks_020.txt, record 020 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -37,11 +38,15 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The RTL changed after the last sign-off: three design faults were mended (a 3:2 field at phase 3 matched against the wrong fields in a backward pass, a stale left candidate after malformed fetch traffic, and a core reset of one edge lost behind the clock gates during a stall), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020).
-The block at the present RTL is **not yet signed off**: its layout run with the present flow is in its ECO stage, and the sign-off figures of the table below are those of the previous RTL (records 017 to 019, commit 15d6311), which was signed off with `SIGNOFF PASS` (runs/signoff_019.txt, runs/signoff_019_release.txt).
-At the present commit, CI passes (16 passed, 0 failed, 16 minutes at commit e14c0ee, record 020), and on the present layout run's tree database the clock report passes (`core_clk` skew 47.1 ps at SS, 49.4 ps at FF).
+The block at the present RTL is **not signed off**.
+Three design faults were mended after the last sign-off (a 3:2 field at phase 3 matched against the wrong fields in a backward pass, a stale left candidate after malformed fetch traffic, and a core reset of one edge lost behind the clock gates during a stall), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020).
+The block was laid out again at the mended RTL, and `signoff run --record` on that layout at commit 612ca4e ended `SIGNOFF FAIL motion_estimator (not signed off): 27 passed; failed: slack, clocks` (runs/signoff_020.txt): hold at TT misses by 4.0 ps at one scan input, and 9 clock pins of one leaf net have 133.4 ps of slew at TT against 60.
+Both misses stand in signoff/pending. The ECO stage of commit 1c6914c plans a cell at that scan input and had not reached sign-off; the cause of the slow clock edge was not found.
+The project's own checks all pass on that layout (runs/own_checks_020.txt), and CI passes (16 passed, 0 failed, 16 minutes at commit e14c0ee).
+The figures of the table come from record 020 (commit 612ca4e) unless the row names another; the previous RTL was signed off with `SIGNOFF PASS` at commit 5b2fe7a (records 017 to 019).
+Commits after 612ca4e change the ECO stage (1c6914c), records and this file; `make signoff` was not run from an empty build folder at any commit of record 020, and `signoff run --release` was not run.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views; every check of sign-off; and every one of the project's own checks.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views of the layout of record 020; every check of sign-off but `slack` and `clocks` on that layout; and every one of the project's own checks.
 
 The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
 On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
@@ -49,10 +54,9 @@ On copies of the routed database, a plan of 40 chains routed clean in the second
 
 What is open:
 
-- every detailed route on the routed database, the ECO's first attempt included, stops on DRT-1231 at the untouched pin `u_fetch_unpack.block_current[146]_reg/SE`; the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
-- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The signed-off database does not depend on this path: its hold plan had no endpoint that needed a chain.
-
-The figures of the table come from record 017 and were read again unchanged in records 018 and 019, unless the row names another.
+- sign-off of the layout of record 020: hold at TT (-4.0 ps at `scan_in[15]` to `u_control_registers.picture1[28]_reg/SI`; the ECO stage of commit 1c6914c plans one BUFx2 there) and clock slew at TT (133.4 ps at 9 pins of `clknet_leaf_13_u_fetch_unpack.current_clk[1]`, whose buffer drives 16 flops within 6 um and one 30 um away; cause not found).
+- every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020); the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
+- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The layout of record 020 took this path with 11 hold cells and routed clean in the second attempt, and its sign-off above is the check of those routes.
 
 ## Layout of the repository
 
@@ -88,7 +92,7 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants), the
 Each of the project's own checks is also run once on a bad input, where it must fail.
 The steps run side by side: the flow through placement runs on 12 threads while sign-off's function checks, the model's tests and the four-state and `LANES` simulations run beside it, and the checks on the placed database start when the flow ends.
 Each step prints its line when it ends, so the order of the lines varies from run to run, and its log is `build/ci/NAME.log`.
-From an empty build folder CI took 20 minutes at commit 5b2fe7a (16 passed, 0 failed; record 019), against 31 minutes with the steps in sequence at an earlier commit.
+From an empty build folder CI took 16 minutes at commit e14c0ee (16 passed, 0 failed; record 020), against 31 minutes with the steps in sequence at an earlier commit.
 
 `make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours, with the detailed route on 12 threads).
 The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database, and `flow/eco_route.sh` routes the touched nets, each attempt in a process of its own, at most `ECO_ROUTE_ATTEMPTS` (4) times, taking the wires off the nets that the last attempt named; with no attempt clean the flow stops.
