@@ -118,3 +118,10 @@ Both stand in signoff/pending with their figures.
 Every one of the project's own checks passed on the same database beside the sign-off run (runs/own_checks_020.txt): ``core_clk`` register skew 55.4 ps at SS and 54.6 ps at FF, SRAM input leads 87.4 to 116.9 ps at SS and 47.4 to 66.7 ps at FF, all 16 scan chains shift (10,793 flops), no SLVT cell, and the ``LANES`` runs at 5, 9 and 13 with ``lanes13_stray_header``.
 CI passed at commit e14c0ee from a fresh clone with an empty HOME, 16 passed and 0 failed in 15 minutes 47 seconds.
 ``signoff run --release`` was not run, and ``make signoff`` was not run from an empty build folder at any commit of this record: the stages up to placement ran from an empty folder at commit 2341dc9 and the rest in a copy at commit e14c0ee, with the same stage inputs as the committed flow.
+
+ECO stage with the BUFx2 fallback
+---------------------------------
+
+The ECO stage and the stages after it ran again with ``flow/eco.tcl`` of commit 1c6914c in a copy of the same build folder: 13 endpoints under 5 ps, none short of setup slack, 64 swaps and 13 hold cells, route attempt 1 stopped on DRT-1231, attempt 2 with ``net7333``'s wire off was clean.
+``signoff run --only timing`` on the result (runs/signoff_020_eco_timing.txt) passed ``slack`` (36 of 36; hold +5.1 ps, setup +13.1 ps; hold +38.1, +12.1 and +13.3 ps at SS, TT and FF in mode ``func``) and failed ``clocks`` on the same 9 pins at 133.4 ps.
+The hold row was taken off signoff/pending; the whole sign-off was not run on this database, and its views were not committed.

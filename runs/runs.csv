@@ -83,3 +83,4 @@ tree_bypass_two,e14c0ee,cts (tree),10.9,0,-3.1,,,,,"clock balance skips at most 
 layout_020,e14c0ee,route and ECO,7.7,0,-22.2,0,0,,,"grt +7.7/-22.2 ps (one scan input), route clean after 21 iterations (45.5 min, 12 threads), ECO 64 swaps on 9 paths and 11 hold cells, route attempt 2 clean after DRT-1231 in attempt 1 (record 020)"
 signoff_020,612ca4e,signoff --record,13.1,0,-4.0,0,0,8701,,"SIGNOFF FAIL: 27 passed; failed slack (hold at TT -4.0 ps, one endpoint) and clocks (clock slew 133.4 ps at TT on 9 pins, limit 60); own checks all pass, skew 55.4 ps SS and 54.6 ps FF (record 020)"
 ci_e14c0ee,e14c0ee,CI,,,,,,,,"16 passed, 0 failed, 15 min 47 s, empty HOME (record 020)"
+eco_bufx2_020,1c6914c,ECO and signoff --only timing,13.1,0,5.1,,0,,,"ECO stage again on record 020's routed database: 13 hold cells, none short; slack pass, clocks fail on the same 9 pins at 133.4 ps (record 020)"

@@ -41,10 +41,10 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 The block at the present RTL is **not signed off**.
 Three design faults were mended after the last sign-off (a 3:2 field at phase 3 matched against the wrong fields in a backward pass, a stale left candidate after malformed fetch traffic, and a core reset of one edge lost behind the clock gates during a stall), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020).
 The block was laid out again at the mended RTL, and `signoff run --record` on that layout at commit 612ca4e ended `SIGNOFF FAIL motion_estimator (not signed off): 27 passed; failed: slack, clocks` (runs/signoff_020.txt): hold at TT misses by 4.0 ps at one scan input, and 9 clock pins of one leaf net have 133.4 ps of slew at TT against 60.
-Both misses stand in signoff/pending. The ECO stage of commit 1c6914c plans a cell at that scan input and had not reached sign-off; the cause of the slow clock edge was not found.
+The ECO stage of commit 1c6914c puts a BUFx2 at that scan input: on a copy of the same layout with the stage run again, `signoff run --only timing` passed `slack` (hold +5.1 ps) and failed `clocks` alone (runs/signoff_020_eco_timing.txt), so only the clock slew stands in signoff/pending; the whole sign-off was not run on that copy, and the cause of the slow clock edge was not found.
 The project's own checks all pass on that layout (runs/own_checks_020.txt), and CI passes (16 passed, 0 failed, 16 minutes at commit e14c0ee).
 The figures of the table come from record 020 (commit 612ca4e) unless the row names another; the previous RTL was signed off with `SIGNOFF PASS` at commit 5b2fe7a (records 017 to 019).
-Commits after 612ca4e change the ECO stage (1c6914c), records and this file; `make signoff` was not run from an empty build folder at any commit of record 020, and `signoff run --release` was not run.
+Commits after 612ca4e change the ECO stage (1c6914c, timing-only sign-off as above), records and this file; `make signoff` was not run from an empty build folder at any commit of record 020, and `signoff run --release` was not run.
 
 What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views of the layout of record 020; every check of sign-off but `slack` and `clocks` on that layout; and every one of the project's own checks.
 
@@ -54,7 +54,7 @@ On copies of the routed database, a plan of 40 chains routed clean in the second
 
 What is open:
 
-- sign-off of the layout of record 020: hold at TT (-4.0 ps at `scan_in[15]` to `u_control_registers.picture1[28]_reg/SI`; the ECO stage of commit 1c6914c plans one BUFx2 there) and clock slew at TT (133.4 ps at 9 pins of `clknet_leaf_13_u_fetch_unpack.current_clk[1]`, whose buffer drives 16 flops within 6 um and one 30 um away; cause not found).
+- sign-off of the layout of record 020: clock slew at TT (133.4 ps at 9 pins of `clknet_leaf_13_u_fetch_unpack.current_clk[1]`, whose buffer drives 16 flops within 6 um and one 30 um away; cause not found).
 - every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020); the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
 - the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The layout of record 020 took this path with 11 hold cells and routed clean in the second attempt, and its sign-off above is the check of those routes.
 
