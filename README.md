@@ -30,7 +30,7 @@ The picture shows the routed block of the layout of run record 020 (commit 612ca
 | power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 020 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 020 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 020 |
-| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` at commit 612ca4e (27 passed; failed: slack, clocks), both misses on signoff/pending; every one of the project's own checks passes | runs/signoff_020.txt, runs/own_checks_020.txt, record 020 |
+| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` at commit 612ca4e (27 passed; failed: slack, clocks); the slack miss passes after the ECO change of commit 1c6914c (timing-only run), the slew miss stands on signoff/pending; every one of the project's own checks passes | runs/signoff_020.txt, runs/own_checks_020.txt, record 020 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
