@@ -14,7 +14,7 @@ gds: $(BUILD_DIR)/6_final.gds
 # clock tree with its SRAM, gate and cfg_clk balance
 TREE_SETTINGS := SYNTH_VT SYNTH_DONT_USE CTS_BUFFERS CLOCK_BALANCE_STEP SRAM_LEAD_MAX SRAM_LEAD_TARGET SRAM_DELAY_STEP_MIN GATE_LAG_MAX GATE_SIZES LEAF_TARGET_SHARE LEAF_DELAY_STEP GATE_DELAY_STEP GATE_BYPASS_MAX
 $(BUILD_DIR)/tree.hash: FORCE
-	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(TREE_SETTINGS))
+	$(call stamp,flow/cts.tcl flow/clock_sides.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(TREE_SETTINGS))
 
 $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 	$(call run,5_1_tree,$(OPENROAD) -no_init -exit flow/cts.tcl)

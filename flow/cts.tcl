@@ -37,6 +37,10 @@ foreach name [lsort [dict keys $sram_clocks]] {
   [[$block findInst $name] findITerm clk] connect $net
 }
 
+# registers across an SRAM from their leaf buffer go to a leaf on their own side
+source flow/clock_sides.tcl
+clock_sides_repair $build/reports/clock_sides.txt
+
 # SRAM leads and cfg_clk's insertion delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
