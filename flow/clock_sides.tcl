@@ -10,10 +10,12 @@
 #
 # Each register whose leaf buffer lies across an SRAM from it (both L-shaped paths between
 # the two pins run through the macro) is moved to the nearest leaf buffer of the same clock
-# source (the same clock gate or port, through the tree's buffers) that is on its own side,
-# as long as that leaf stays within the largest fanout the tree builder gave any leaf. A
-# wire round a macro's end runs there and back along it, so a leaf on the register's side
-# is taken up to twice as far away as its own; past that, the register stays. The leaves are balanced afterwards (clock_balance.tcl), so the
+# source (the same clock gate or port, through the tree's buffers) that is on its own side
+# and nearer than its own, as long as that leaf stays within the largest fanout the tree
+# builder gave any leaf. A register without such a leaf stays, and its wire crosses over
+# the macro on M5 to M7: taking a leaf on its side up to twice as far away put two
+# registers of u_sad_array on a leaf of 83 um of spread, routed on M2 and M3 only, with
+# 64 and 58 ps of slew at TT on the global routes. The leaves are balanced afterwards (clock_balance.tcl), so the
 # moved register's new latency is taken into that balance.
 
 proc clock_sides_macro_boxes {} {
@@ -143,7 +145,7 @@ proc clock_sides_repair {report} {
       }
       set distance [expr {abs($x - $dx) + abs($y - $dy)}]
       set best ""
-      set best_distance [expr {2 * $distance}]
+      set best_distance $distance
       dict for {other candidate} $leaves {
         if {$other eq $name || [dict get $candidate source] ne [dict get $leaf source]
             || [dict get $candidate count] >= $largest} {
