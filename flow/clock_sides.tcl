@@ -12,10 +12,18 @@
 # the two pins run through the macro) is moved to the nearest leaf buffer of the same clock
 # source (the same clock gate or port, through the tree's buffers) that is on its own side
 # and nearer than its own, as long as that leaf stays within the largest fanout the tree
-# builder gave any leaf. A register without such a leaf stays, and its wire crosses over
-# the macro on M5 to M7: taking a leaf on its side up to twice as far away put two
-# registers of u_sad_array on a leaf of 83 um of spread, routed on M2 and M3 only, with
-# 64 and 58 ps of slew at TT on the global routes. The leaves are balanced afterwards (clock_balance.tcl), so the
+# builder gave any leaf. Taking a leaf on the register's side up to twice as far away
+# put two registers of u_sad_array on a leaf of 83 um of spread, routed on M2 and M3 only,
+# with 64 and 58 ps of slew at TT on the global routes.
+#
+# The registers that are left across a macro get a leaf buffer of their own on their side:
+# a copy of their leaf's buffer, at the same level of the tree (its input on the net that
+# feeds their leaf buffer), placed at their pins' centre and legalized with the repair
+# stage's cells. Registers of one leaf within SIDE_GROUP of each other share it. Left on
+# their leaf, the two registers above crossed window bank 2 in guides of 141 um, 104 of
+# them on M2 and M3, with 114 and 108 ps of slew at TT on the global routes. Such a
+# buffer's input wire still crosses the macro; its slew is held to the kit's limit of
+# 320 ps, and the leaf balance that follows takes its delay into the leaf's mean. The leaves are balanced afterwards (clock_balance.tcl), so the
 # moved register's new latency is taken into that balance.
 
 proc clock_sides_macro_boxes {} {
@@ -161,7 +169,7 @@ proc clock_sides_repair {report} {
       set register [[$iterm getInst] getName]
       if {$best eq ""} {
         incr kept
-        lappend lines [format "kept   %s on %s, %.1f um across a macro, no leaf of %s on its side" \
+        lappend lines [format "across %s on %s, %.1f um across a macro, no nearer leaf of %s on its side" \
           $register $name [expr {double($distance) / $dbu}] [dict get $leaf source]]
         continue
       }
@@ -179,13 +187,87 @@ proc clock_sides_repair {report} {
       error "clock sides: leaf $name has no register left"
     }
   }
+
+  # a leaf buffer of their own for the registers left across a macro
+  set group_reach [$block micronsToDbu $::env(SIDE_GROUP)]
+  set added 0
+  foreach name [dict keys $leaves] {
+    set net [dict get $leaves $name net]
+    set driver [clock_sides_driver $net]
+    lassign [clock_sides_xy $driver] dx dy
+    set left {}
+    foreach iterm [$net getITerms] {
+      if {[clock_sides_register_pin $iterm]} {
+        lassign [clock_sides_xy $iterm] x y
+        if {[clock_sides_across $boxes $dx $dy $x $y]} {
+          lappend left [list [[$iterm getInst] getName] $iterm $x $y]
+        }
+      }
+    }
+    set left [lsort -index 0 $left]
+    while {[llength $left]} {
+      lassign [lindex $left 0] first_name first_iterm fx fy
+      set group {}
+      set rest {}
+      foreach entry $left {
+        lassign $entry register iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $group_reach && ![clock_sides_across $boxes $fx $fy $x $y]} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set left $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+      }
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      set input NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input eq "NULL"} {
+        error "clock sides: leaf buffer of $name has no input net"
+      }
+      incr added
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_side_$added]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set side_net [odb::dbNet_create $block clknet_side_$added]
+      $side_net setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $side_net
+        }
+      }
+      set registers {}
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $side_net
+        lappend registers [lindex $entry 0]
+      }
+      lappend lines [format "buffer clkbuf_side_%d at (%.1f, %.1f) beside %s, for %s" $added \
+        [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [[$driver getInst] getName] [join $registers {, }]]
+    }
+  }
+
   set channel [open $report w]
-  puts $channel "clock sides: $moved registers moved to a leaf on their side of an SRAM, $kept kept\
-    (largest leaf fanout $largest), by flow/clock_sides.tcl at the tree stage"
+  puts $channel "clock sides: $moved registers moved to a leaf on their side of an SRAM, $kept left\
+    across, given $added leaf buffers of their own (largest leaf fanout $largest), by\
+    flow/clock_sides.tcl at the tree stage"
   foreach line $lines {
     puts $channel $line
   }
   close $channel
-  puts "clock sides: $moved registers moved to a leaf on their side of an SRAM, $kept kept"
+  puts "clock sides: $moved registers moved to a leaf on their side of an SRAM, $kept left across, $added leaf buffers added"
   return $moved
 }

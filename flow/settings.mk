@@ -53,6 +53,9 @@ export LEAF_DELAY_STEP ?= 18
 export GATE_DELAY_STEP ?= 40
 # delay buffers that an SRAM's clock gate may skip, ahead of the tree builder's balance
 export GATE_BYPASS_MAX ?= 2
+# um: registers of one leaf left across an SRAM within this of each other share a leaf
+# buffer of their own on their side (flow/clock_sides.tcl); less than a window bank's width
+export SIDE_GROUP ?= 15
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 15
 export HOLD_SETUP_RESERVE ?= 40
