@@ -50,16 +50,6 @@ for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   report_corner_timing $reports/grt_round_$round.txt
 }
 check_placement -verbose
-
-# the rounds' incremental routes re-route each net whose pins moved, and they took clock
-# nets off their layers: in the layout of record 020 the rounds changed 896 clock nets,
-# and a leaf wire that had crossed a window bank on M5 and M6 in 103 um went round the
-# bank's end in 142 um, 134 um of it on M2 and M3 (133 ps of slew at TT at its far
-# register). The routes that detailed routing follows are therefore made afresh here,
-# with the layers set above
-if {$::env(GRT_REPAIR_ROUNDS) > 0} {
-  global_route {*}$congestion_args -congestion_report_file $reports/grt_congestion_final.rpt -verbose
-}
 write_db $build/6_grt.odb
 
 estimate_parasitics -global_routing
