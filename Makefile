@@ -19,7 +19,7 @@ endif
 export RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place congestion ir-estimate check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: synth floorplan pdn global place congestion grt-clock-slew ir-estimate check-floorplan check-floorplan-bad clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -88,6 +88,12 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_1_global.odb $(BUILD_DIR)/place.hash
 congestion: | $(BUILD_DIR)/4_place.odb
 	$(call run,congestion,$(OPENROAD) -no_init -exit flow/congestion.tcl)
 	@grep -E 'Total|^M[0-9]' $(BUILD_DIR)/reports/place_congestion.txt | tail -12
+
+# clock-pin slew at TT on the global routes, against the specification's 60 ps
+grt-clock-slew: | $(BUILD_DIR)/6_grt.odb
+	@mkdir -p $(BUILD_DIR)/logs
+	scripts/grt_clock_slew.tcl $(BUILD_DIR)/6_grt.odb 2>&1 | tee $(BUILD_DIR)/logs/grt_clock_slew.log | grep -E '^(grt_clock_slew|GRT_CLOCK_SLEW|  )'; \
+	exit $${PIPESTATUS[0]}
 
 # static drop on the placed database, scaled to the grid's sizing power
 ir-estimate: | $(BUILD_DIR)/4_place.odb
