@@ -8,29 +8,29 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the layout of run record 020 (commit 612ca4e), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the layout of run record 021 (flow of commit 410413b), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 020 |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 020 |
-| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 020 |
+| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 021 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 021 |
+| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 021 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 020 |
+| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 021 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +13.1 ps | sign-off `slack`, record 020 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | **missed**: -4.0 ps at TT at one endpoint (scan input 15), +13.3 ps at FF, +38.1 ps at SS | sign-off `slack`, record 020 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | **missed**: -20.1 ps at 81 pass-through input paths | sign-off `slack`, record 021 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | +5.2 ps | sign-off `slack`, record 021 |
 | scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 020 |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 55.4 ps and 54.6 ps | `scripts/clock_report.tcl`, record 020 |
-| clock slew at TT | at most 60 ps | **missed**: 133.4 ps at 9 of 10,797 clock pins, on one leaf net | sign-off `clocks`, record 020 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 56.1 ps and 55.6 ps; port registers: **missed** at one register, 52.1 ps from the mean against 50 | `scripts/clock_report.tcl`; sign-off `clocks`, record 021 |
+| clock slew at TT | at most 60 ps | 31.8 ps | sign-off `clocks`, record 021 |
 | SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.9 ps at SS, 47.4 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 020 |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 020 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 021 |
 | SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 020 |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 020 |
-| power at the workload | reported | 62.8 mW (estimate: assumed macro power) | sign-off `power`, record 020 |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 020 |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 020 |
-| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` at commit 612ca4e (27 passed; failed: slack, clocks); the slack miss passes after the ECO change of commit 1c6914c (timing-only run), the slew miss stands on signoff/pending; every one of the project's own checks passes | runs/signoff_020.txt, runs/own_checks_020.txt, record 020 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 021 |
+| power at the workload | reported | 63.0 mW (estimate: assumed macro power) | sign-off `power`, record 021 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 021 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 021 |
+| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` on the layout of record 021 (26 passed; failed: slack, clocks, rebuilt); the views of that layout were committed afterwards (9f9d425); own checks pass | runs/signoff_021.txt, runs/own_checks_021.txt, record 021 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -39,14 +39,14 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 ## Status
 
 The block at the present RTL is **not signed off**.
-Three design faults were mended after the last sign-off (a 3:2 field at phase 3 matched against the wrong fields in a backward pass, a stale left candidate after malformed fetch traffic, and a core reset of one edge lost behind the clock gates during a stall), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020).
-The block was laid out again at the mended RTL, and `signoff run --record` on that layout at commit 612ca4e ended `SIGNOFF FAIL motion_estimator (not signed off): 27 passed; failed: slack, clocks` (runs/signoff_020.txt): hold at TT misses by 4.0 ps at one scan input, and 9 clock pins of one leaf net have 133.4 ps of slew at TT against 60.
-The ECO stage of commit 1c6914c puts a BUFx2 at that scan input: on a copy of the same layout with the stage run again, `signoff run --only timing` passed `slack` (hold +5.1 ps) and failed `clocks` alone (runs/signoff_020_eco_timing.txt), so only the clock slew stands in signoff/pending; the whole sign-off was not run on that copy, and the cause of the slow clock edge was not found.
-The project's own checks all pass on that layout (runs/own_checks_020.txt), and CI passes (16 passed, 0 failed, 16 minutes at commit e14c0ee).
-The figures of the table come from record 020 (commit 612ca4e) unless the row names another; the previous RTL was signed off with `SIGNOFF PASS` at commit 5b2fe7a (records 017 to 019).
-Commits after 612ca4e change the ECO stage (1c6914c, timing-only sign-off as above), records and this file; `make signoff` was not run from an empty build folder at any commit of record 020, and `signoff run --release` was not run.
+Three design faults were mended after the last sign-off (record 020), each with a bench run that fails on the RTL of commit 15d6311 and passes now; the RTL has not changed since.
+Record 020's layout missed clock slew at TT (133.4 ps against 60 at 9 pins): every one of those pins was a register clustered by the tree builder with a leaf buffer across a window bank, whose wire the global route's repair rounds took round the bank's end on M2 and M3.
+The tree stage now moves such registers to a leaf on their side or gives them a leaf buffer of their own (`flow/clock_sides.tcl`, commits b0f66ca to b36e6f7), and `make grt-clock-slew` reads the clock-pin slew at TT from the global-route guides (record 021).
+The layout of record 021 (flow of commit 410413b, stages to placement from an empty build folder) passes the clock slew (31.8 ps) and hold (+5.2 ps), and `signoff run --record` ended `SIGNOFF FAIL motion_estimator (not signed off): 26 passed; failed: slack, clocks, rebuilt` (runs/signoff_021.txt): setup at SS misses by 20.1 ps on 81 pass-through input paths, one register's port skew is 52.1 ps against 50, and the committed views were still those of record 020 (committed from this layout afterwards, commit 9f9d425; sign-off was not run again).
+The project's own checks pass on that layout (runs/own_checks_021.txt; the floorplan check passed when run again with the synthesis report that the build-folder copy had left out).
+The figures of the table come from record 021 unless the row names another; the previous RTL was signed off with `SIGNOFF PASS` at commit 5b2fe7a (records 017 to 019). `signoff run --release` was not run at the present RTL, and `make signoff` was not run as one command.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views of the layout of record 020; every check of sign-off but `slack` and `clocks` on that layout; and every one of the project's own checks.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views of the layout of record 021; every check of sign-off but `slack`, `clocks` and `rebuilt` on that layout; and every one of the project's own checks.
 
 The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
 On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
@@ -54,7 +54,7 @@ On copies of the routed database, a plan of 40 chains routed clean in the second
 
 What is open:
 
-- sign-off of the layout of record 020: clock slew at TT (133.4 ps at 9 pins of `clknet_leaf_13_u_fetch_unpack.current_clk[1]`, whose buffer drives 16 flops within 6 um and one 30 um away; cause not found).
+- sign-off of the layout of record 021: setup at SS (-20.1 ps at 81 pass-through input paths, which the ECO stage's own timing read at +5.0 ps) and the port skew of `u_sad_array.g_lane[3].lane_woven_reg` (52.1 ps against 50); both on signoff/pending, neither worked on yet.
 - every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020); the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
 - the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The layout of record 020 took this path with 11 hold cells and routed clean in the second attempt, and its sign-off above is the check of those routes.
 
