@@ -87,3 +87,4 @@ eco_bufx2_020,1c6914c,ECO and signoff --only timing,13.1,0,5.1,,0,,,"ECO stage a
 grt_fresh_route,813f97c,global route,-12.4,-23.6,-42.9,0,,,,"fresh global route after the repair rounds: hold -1,374 ps in all, two leaf registers 114 and 108 ps of clock slew at TT from guides; stopped in detailed route, reverted in 410413b (record 021)"
 layout_021,410413b,route and ECO,-26.0,-141.6,1.8,0,0,,,"81 registers moved and 7 leaf buffers added at the tree; grt clock slew at TT 35.1 ps worst register; ECO 200 swaps, +5.0 ps own timing, 35 hold endpoints, route clean in attempt 3 (record 021)"
 signoff_021,410413b,signoff --record,-20.1,,5.2,0,0,8772.5,,"SIGNOFF FAIL: 26 passed; failed slack (setup SS -20.1 ps, 81 pass-through input paths), clocks (port skew 52.1 ps, one register; clock slew passes at 31.8 ps), rebuilt (views of record 020) (record 021)"
+ci_9f9d425,9f9d425,CI,,,,,,,,"16 passed, 0 failed, 18 min 12 s, empty HOME (record 021)"
