@@ -12,10 +12,12 @@ release_columns
 source flow/scan_reorder.tcl
 scan_reorder::reorder
 
-# port budgets follow the built tree
+# port budgets follow the built tree; the SDC comes after the parasitics, because
+# at_mean_arrival picks its reference register on the timing of the moment, and a pick
+# without wires sat up to 30 ps off the mean once they were in
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
 report_corner_timing $build/reports/cts_pre_repair.txt
 report_clock_latencies $build/reports/cts_latency.txt
 

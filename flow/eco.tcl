@@ -3,8 +3,6 @@
 set flow_corners {slow typical fast}
 source flow/corners.tcl
 read_db $build/7_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set_thread_count $::env(ROUTE_THREADS)
 
 source $platform_dir/setRC.tcl
@@ -78,6 +76,11 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 extract_routed $build/eco_0.spef
+
+# the SDC on the extracted wires, as sign-off reads it: read before them, at_mean_arrival
+# took a reference register whose arrival at SS lay some 30 ps from the mean
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_corner_timing $reports/eco_0.txt
 
 # setup swaps only: hold is repaired with margin before routing, and OpenSTA aborted in

@@ -1,7 +1,5 @@
 source flow/corners.tcl
 read_db $build/5_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_SIGNAL_LAYER) -clock M4-$::env(TOP_SIGNAL_LAYER)
@@ -23,6 +21,10 @@ if {$::env(GRT_ALLOW_CONGESTION)} {
 }
 global_route {*}$congestion_args -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the SDC on the routes' parasitics, for the reference register of the port budgets
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_corner_timing $reports/grt_pre_repair.txt
 
 # repair on the routes' parasitics; legalization and the incremental route after each
