@@ -106,7 +106,9 @@ source flow/hold_delays.tcl
 # the smallest hold cell costs about 49 ps at SS, which some scan inputs cannot pay. These
 # pins are judged here with the slow corner's cfg_clk phase window at FF too, so their
 # hold need is overstated, and sign-off, one corner at a time, found one of them 4 ps short
-# at TT; such an endpoint gets one BUFx2 instead, about 10 ps at FF
+# at TT; such an endpoint gets one BUFx2 instead, about 10 ps at FF. So does every endpoint
+# that needs no more than that: an HB4xp67 put in for a need of 4.4 ps took 171 ps at SS
+# behind the tree stage's own hold cell on a pass-through input, 59 ps past its setup slack
 set eco_small_cell BUFx2_ASAP7_75t_R
 set eco_small_delay 10
 
@@ -118,7 +120,11 @@ proc eco_hold_plan {margin reserve} {
     if {![string is double -strict $slack] || $slack >= $margin} {
       continue
     }
-    set chain [hold_chain [expr {$margin - $slack}]]
+    set need [expr {$margin - $slack}]
+    set chain {}
+    if {$need > $::eco_small_delay} {
+      set chain [hold_chain $need]
+    }
     set setup [get_property $pin slack_max]
     while {[llength $chain] && [chain_delay $chain] * $::hold_cell_slow_ratio > $setup - $reserve} {
       set chain [lrange $chain 1 end]
