@@ -15,23 +15,21 @@ set hold_cells {
 # slow-corner delay of a cell against its fast-corner delay, at its own small load
 set hold_cell_slow_ratio 2.7
 
-# whole largest cells while the need is above the largest, then the smallest cell that
-# covers the rest
 proc hold_chain {need} {
   set chain {}
-  lassign [lrange $::hold_cells 0 1] largest largest_delay
-  while {$need > $largest_delay} {
-    lappend chain $largest
-    set need [expr {$need - $largest_delay}]
-  }
-  if {$need > 0} {
-    set picked $largest
+  while {$need > 0} {
+    set picked {}
     foreach {cell delay} $::hold_cells {
-      if {$delay >= $need} {
+      if {$delay <= $need || $picked eq {}} {
         set picked $cell
+        set picked_delay $delay
+      }
+      if {$delay <= $need} {
+        break
       }
     }
     lappend chain $picked
+    set need [expr {$need - $picked_delay}]
   }
   return $chain
 }
