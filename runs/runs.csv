@@ -88,3 +88,10 @@ grt_fresh_route,813f97c,global route,-12.4,-23.6,-42.9,0,,,,"fresh global route 
 layout_021,410413b,route and ECO,-26.0,-141.6,1.8,0,0,,,"81 registers moved and 7 leaf buffers added at the tree; grt clock slew at TT 35.1 ps worst register; ECO 200 swaps, +5.0 ps own timing, 35 hold endpoints, route clean in attempt 3 (record 021)"
 signoff_021,410413b,signoff --record,-20.1,,5.2,0,0,8772.5,,"SIGNOFF FAIL: 26 passed; failed slack (setup SS -20.1 ps, 81 pass-through input paths), clocks (port skew 52.1 ps, one register; clock slew passes at 31.8 ps), rebuilt (views of record 020) (record 021)"
 ci_9f9d425,9f9d425,CI,,,,,,,,"16 passed, 0 failed, 18 min 12 s, empty HOME (record 021)"
+sdc_order_cts,f7cb764,cts (tree repair),22.3,,,,,,,"pass_in_data[282] at SS on the tree database with the SDC read after the placement estimate: +22.3 ps slow corner alone, +22.7 three corners; read before it -6.9 and +53.3 (record 022)"
+layout_022a,f7cb764,route and ECO,14.4,0,-9.4,0,0,,,"grt +10.9/-5.2 ps; route clean in 19 min (12 threads); ECO 103 swaps on 18 paths, 180 hold endpoints with an HB4xp67 on four pass-through inputs, route clean in attempt 3 after DRT-1231 twice (record 022)"
+signoff_022a,a93a2b2,signoff --record,-59.1,-135.7,5.0,0,0,8750.9,,"SIGNOFF FAIL: 27 passed; slack open (setup SS -59.1 ps at pass_in_data[295], 3 endpoints, behind an ECO HB4xp67 of 170.6 ps), clocks failed only on the stale port-skew row; own checks pass (record 022)"
+layout_022b,0024b18,ECO,14.4,0,-9.4,,0,,,"ECO stage again on layout_022a's routed database: 180 BUFx2, route clean in attempt 3 after DRT-1231 twice; sign-off in a clone without the lock: all pass but the two stale pending rows, setup +14.3 ps (record 022)"
+layout_022c,aafb6ec,tree repair to ECO,6.5,0,0.0,0,0,,,"hold_chain takes the smallest covering cell: tree stage +12.5/+1.7 ps (was -34.2/-6.9), grt -8.1/+2.2 ps, ECO 47 swaps and no hold cell (record 022)"
+signoff_022c,812cffb,signoff --record,6.7,0,5.1,0,1,8574,,"SIGNOFF FAIL: 28 passed; routing failed on one Corner_Spacing marker on M4 (net3900, net7379) that the router had not reported; change reverted in c6bf89a (record 022)"
+signoff_022,a77c15f,signoff --record (whole),14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 29 passed, lock PASS, on the layout of layout_022b; own checks all pass (record 022)"

@@ -8,29 +8,29 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the layout of run record 021 (flow of commit 410413b), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the layout of run record 022 (flow of commit 0024b18), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 021 |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 021 |
-| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 021 |
+| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 022 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 022 |
+| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 022 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 021 |
+| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 022 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | **missed**: -20.1 ps at 81 pass-through input paths | sign-off `slack`, record 021 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | +5.2 ps | sign-off `slack`, record 021 |
-| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 020 |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 56.1 ps and 55.6 ps; port registers: **missed** at one register, 52.1 ps from the mean against 50 | `scripts/clock_report.tcl`; sign-off `clocks`, record 021 |
-| clock slew at TT | at most 60 ps | 31.8 ps | sign-off `clocks`, record 021 |
-| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.9 ps at SS, 47.4 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 020 |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 021 |
-| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 020 |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 021 |
-| power at the workload | reported | 63.0 mW (estimate: assumed macro power) | sign-off `power`, record 021 |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 021 |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 021 |
-| sign-off | SIGNOFF PASS | **not met**: `SIGNOFF FAIL` with `--record` on the layout of record 021 (26 passed; failed: slack, clocks, rebuilt); the views of that layout were committed afterwards (9f9d425); own checks pass | runs/signoff_021.txt, runs/own_checks_021.txt, record 021 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +14.3 ps | sign-off `slack`, record 022 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | +5.0 ps | sign-off `slack`, record 022 |
+| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 022 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 56.1 ps and 55.6 ps; port registers within 50 ps of the mean at every corner | `scripts/clock_report.tcl`; sign-off `clocks`, record 022 |
+| clock slew at TT | at most 60 ps | pass (at most 60 ps at TT) | sign-off `clocks`, record 022 |
+| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.6 ps at SS, 47.5 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 022 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 022 |
+| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 022 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 022 |
+| power at the workload | reported | 62.9 mW (estimate: assumed macro power) | sign-off `power`, record 022 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 022 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 022 |
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS motion_estimator: 29 passed` with `--record` at commit a77c15f; own checks pass | runs/signoff_022.txt, runs/own_checks_022.txt, record 022 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -38,15 +38,17 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block at the present RTL is **not signed off**.
-Three design faults were mended after the last sign-off (record 020), each with a bench run that fails on the RTL of commit 15d6311 and passes now; the RTL has not changed since.
-Record 020's layout missed clock slew at TT (133.4 ps against 60 at 9 pins): every one of those pins was a register clustered by the tree builder with a leaf buffer across a window bank, whose wire the global route's repair rounds took round the bank's end on M2 and M3.
-The tree stage now moves such registers to a leaf on their side or gives them a leaf buffer of their own (`flow/clock_sides.tcl`, commits b0f66ca to b36e6f7), and `make grt-clock-slew` reads the clock-pin slew at TT from the global-route guides (record 021).
-The layout of record 021 (flow of commit 410413b, stages to placement from an empty build folder) passes the clock slew (31.8 ps) and hold (+5.2 ps), and `signoff run --record` ended `SIGNOFF FAIL motion_estimator (not signed off): 26 passed; failed: slack, clocks, rebuilt` (runs/signoff_021.txt): setup at SS misses by 20.1 ps on 81 pass-through input paths, one register's port skew is 52.1 ps against 50, and the committed views were still those of record 020 (committed from this layout afterwards, commit 9f9d425; sign-off was not run again).
-CI passes at commit 9f9d425 (16 passed, 0 failed, 18 minutes, fresh clone, empty HOME). The project's own checks pass on that layout (runs/own_checks_021.txt; the floorplan check passed when run again with the synthesis report that the build-folder copy had left out).
-The figures of the table come from record 021 unless the row names another; the previous RTL was signed off with `SIGNOFF PASS` at commit 5b2fe7a (records 017 to 019). `signoff run --release` was not run at the present RTL, and `make signoff` was not run as one command.
+The block at the present RTL is **signed off**: `signoff run --record` on the layout of record 022 ended `SIGNOFF PASS motion_estimator: 29 passed` at commit a77c15f (runs/signoff_022.txt), with setup +14.3 ps at SS and hold +5.0 ps, and every one of the project's own checks passes on it (runs/own_checks_022.txt).
+The layout was built by `make` with the flow of commit 0024b18, which a77c15f and the later commits keep unchanged: synthesis to the clock tree from an empty build folder, the stages from the tree repair onwards at commit f7cb764 and the ECO stage onwards at 0024b18, each on the previous stage's database.
+`make signoff` was not run as one command from an empty build folder at that flow.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap ECO; the hand-off views of the layout of record 021; every check of sign-off but `slack`, `clocks` and `rebuilt` on that layout; and every one of the project's own checks.
+Three design faults were mended after the sign-off of commit 5b2fe7a (records 017 to 019), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020); the RTL has not changed since.
+The layouts of records 020 and 021 missed clock slew at TT, then setup on the pass-through inputs and one port skew.
+The clock slew was mended at the tree stage (`flow/clock_sides.tcl`, record 021).
+The setup miss came from the flow's own timing: the tree-repair, global-route and ECO stages read the SDC before the parasitics, so the port budgets' reference register was picked on a timing without wires and the input paths read up to 30 ps off sign-off; the SDC is now read after them (commit f7cb764).
+The ECO stage gives an endpoint that needs at most 10 ps of hold one BUFx2 (commit 0024b18) instead of the largest hold cell (record 022).
+
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap and hold ECO; the hand-off views of the layout of record 022; sign-off; and every one of the project's own checks.
 
 The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
 On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
@@ -54,9 +56,9 @@ On copies of the routed database, a plan of 40 chains routed clean in the second
 
 What is open:
 
-- sign-off of the layout of record 021: setup at SS (-20.1 ps at 81 pass-through input paths, which the ECO stage's own timing read at +5.0 ps) and the port skew of `u_sad_array.g_lane[3].lane_woven_reg` (52.1 ps against 50); both on signoff/pending, neither worked on yet.
-- every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020); the second attempt takes that net's wire off and routes, so an ECO with chains costs about 20 minutes more than its route. The cause of the missing access point was not found.
-- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The layout of record 020 took this path with 11 hold cells and routed clean in the second attempt, and its sign-off above is the check of those routes.
+- the hold chains before routing overshoot: below the smallest cell's 18 ps, `hold_chain` in `flow/hold_delays.tcl` takes the largest, an HB4xp67 (43 ps at FF, 120 to 171 ps at SS). A change that takes the smallest cell that covers the need (commit aafb6ec) gave a better tree stage (+12.5 ps setup, +1.7 ps hold, from -34.2 and -6.9) and global route, and its layout passed setup (+6.7 ps), hold and the clocks, but sign-off's route check found one `Corner_Spacing` marker on M4 that the detailed router had not reported, so it was reverted (c6bf89a) and the marker was not worked on (record 022).
+- every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020, and on that of record 022 `g_field[1].u_span_align.word_odd[27]_reg/SE`, then `u_cadence_detector.region_d2[632]_reg/SE`); each next attempt takes the named net's wire off and routes again, so an ECO with hold cells costs one or two routes more. The cause of the missing access point was not found.
+- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The signed-off layout of record 022 took this path with 180 BUFx2 and routed clean in the third attempt, and its sign-off is the check of those routes.
 
 ## Layout of the repository
 
