@@ -108,6 +108,9 @@ Figures (runs/signoff.csv): setup +14.3 ps at SS, hold +5.0 ps, cell area 8,750.
      - 63.0 mW
      - 62.9 mW
 
+``signoff run --release`` on the same build folder at commit 9d79f4e ended ``SIGNOFF PASS motion_estimator: 30 passed``, the record compared in 15 of 15 figures (runs/signoff_022_release.txt).
+
 The project's own checks pass on the layout (runs/own_checks_022.txt): scan shift 10,793 of 10,793 flops on 16 chains, ``core_clk`` register skew 56.1 ps at SS and 55.6 ps at FF, SRAM input leads 87.4 to 116.6 ps at SS and 47.5 to 66.7 ps at FF.
 
+``make signoff`` was not run as one command from an empty build folder at this flow.
 Open after this record: the change of ``hold_chain`` (aafb6ec) was reverted for want of a clean route, although its tree stage and global route were better; the marker that sign-off's route check found on its layout, and the router did not, was not worked on.

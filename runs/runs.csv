@@ -95,3 +95,5 @@ layout_022b,0024b18,ECO,14.4,0,-9.4,,0,,,"ECO stage again on layout_022a's route
 layout_022c,aafb6ec,tree repair to ECO,6.5,0,0.0,0,0,,,"hold_chain takes the smallest covering cell: tree stage +12.5/+1.7 ps (was -34.2/-6.9), grt -8.1/+2.2 ps, ECO 47 swaps and no hold cell (record 022)"
 signoff_022c,812cffb,signoff --record,6.7,0,5.1,0,1,8574,,"SIGNOFF FAIL: 28 passed; routing failed on one Corner_Spacing marker on M4 (net3900, net7379) that the router had not reported; change reverted in c6bf89a (record 022)"
 signoff_022,a77c15f,signoff --record (whole),14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 29 passed, lock PASS, on the layout of layout_022b; own checks all pass (record 022)"
+signoff_022_release,9d79f4e,signoff run --release (whole) on the layout of record 022,14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 022)"
+ci_269bd21,269bd21,CI,,,,,,,,"16 passed, 0 failed, 11 min from a fresh clone with an empty HOME (record 022)"

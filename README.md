@@ -41,6 +41,8 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 The block at the present RTL is **signed off**: `signoff run --record` on the layout of record 022 ended `SIGNOFF PASS motion_estimator: 29 passed` at commit a77c15f (runs/signoff_022.txt), with setup +14.3 ps at SS and hold +5.0 ps, and every one of the project's own checks passes on it (runs/own_checks_022.txt).
 The layout was built by `make` with the flow of commit 0024b18, which a77c15f and the later commits keep unchanged: synthesis to the clock tree from an empty build folder, the stages from the tree repair onwards at commit f7cb764 and the ECO stage onwards at 0024b18, each on the previous stage's database.
 `make signoff` was not run as one command from an empty build folder at that flow.
+`signoff run --release` on the same layout at commit 9d79f4e ended `SIGNOFF PASS motion_estimator: 30 passed`, the record matching the committed figures in 15 of 15 (runs/signoff_022_release.txt).
+CI passes at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
 
 Three design faults were mended after the sign-off of commit 5b2fe7a (records 017 to 019), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020); the RTL has not changed since.
 The layouts of records 020 and 021 missed clock slew at TT, then setup on the pass-through inputs and one port skew.
