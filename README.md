@@ -96,7 +96,7 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants), the
 Each of the project's own checks is also run once on a bad input, where it must fail.
 The steps run side by side: the flow through placement runs on 12 threads while sign-off's function checks, the model's tests and the four-state and `LANES` simulations run beside it, and the checks on the placed database start when the flow ends.
 Each step prints its line when it ends, so the order of the lines varies from run to run, and its log is `build/ci/NAME.log`.
-From an empty build folder CI took 16 minutes at commit e14c0ee (16 passed, 0 failed; record 020), against 31 minutes with the steps in sequence at an earlier commit.
+From an empty build folder CI took 11 minutes at commit 269bd21 (16 passed, 0 failed; record 022), against 31 minutes with the steps in sequence at an earlier commit.
 
 `make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours, with the detailed route on 12 threads).
 The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database, and `flow/eco_route.sh` routes the touched nets, each attempt in a process of its own, at most `ECO_ROUTE_ATTEMPTS` (4) times, taking the wires off the nets that the last attempt named; with no attempt clean the flow stops.
