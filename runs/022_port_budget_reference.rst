@@ -112,5 +112,8 @@ Figures (runs/signoff.csv): setup +14.3 ps at SS, hold +5.0 ps, cell area 8,750.
 
 The project's own checks pass on the layout (runs/own_checks_022.txt): scan shift 10,793 of 10,793 flops on 16 chains, ``core_clk`` register skew 56.1 ps at SS and 55.6 ps at FF, SRAM input leads 87.4 to 116.6 ps at SS and 47.5 to 66.7 ps at FF.
 
-``make signoff`` was not run as one command from an empty build folder at this flow.
-Open after this record: the change of ``hold_chain`` (aafb6ec) was reverted for want of a clean route, although its tree stage and global route were better; the marker that sign-off's route check found on its layout, and the router did not, was not worked on.
+``make signoff`` in a fresh clone at commit ce7c972 (same flow), from an empty build folder with the lock beside it, ran 19:16 to 20:49 (runs/signoff_022_clean.txt).
+Synthesis to the clock tree gave the same databases byte for byte, but ``optimize_mirroring`` at the end of the tree-repair stage did not (``DPL-0022 HPWL after 461090.6 u`` against ``461089.8 u``, the logs equal up to that line, the stage's stamp equal), and every later stage differed; the ECO planned one hold cell instead of 180.
+Its sign-off ended ``SIGNOFF FAIL motion_estimator (not signed off): 28 passed; failed: rebuilt``: the committed Liberty views are those of the signed-off layout. Setup +12.3 ps, hold +9.2 ps, cell area 8,688.9 um2; every own check passed.
+
+Open after this record: the tree-repair stage's mirroring is not reproducible from identical inputs; the change of ``hold_chain`` (aafb6ec) was reverted for want of a clean route, although its tree stage and global route were better; the marker that sign-off's route check found on its layout, and the router did not, was not worked on.

@@ -97,3 +97,4 @@ signoff_022c,812cffb,signoff --record,6.7,0,5.1,0,1,8574,,"SIGNOFF FAIL: 28 pass
 signoff_022,a77c15f,signoff --record (whole),14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 29 passed, lock PASS, on the layout of layout_022b; own checks all pass (record 022)"
 signoff_022_release,9d79f4e,signoff run --release (whole) on the layout of record 022,14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 022)"
 ci_269bd21,269bd21,CI,,,,,,,,"16 passed, 0 failed, 11 min from a fresh clone with an empty HOME (record 022)"
+signoff_022_clean,ce7c972,make signoff from an empty build folder (fresh clone),12.3,0,9.2,0,0,8688.9,,"SIGNOFF FAIL: 28 passed; failed rebuilt only (layout differs from the signed-off one from optimize_mirroring in the tree-repair stage onwards); own checks all pass (record 022)"
