@@ -78,10 +78,11 @@ $(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/global.hash
 # repair and detailed placement
 PLACE_SETTINGS := SYNTH_VT SYNTH_DONT_USE
 $(BUILD_DIR)/place.hash: FORCE
-	$(call stamp,flow/place.tcl flow/port_buffers.tcl flow/legalize.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(PLACE_SETTINGS))
+	$(call stamp,flow/place.tcl flow/place_mirror.tcl flow/port_buffers.tcl flow/legalize.tcl flow/views.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_1_global.odb $(BUILD_DIR)/place.hash
 	$(call run,4_place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	$(call run,4_place_mirror,$(OPENROAD) -no_init -exit flow/place_mirror.tcl)
 
 # reports and checks on whatever placed database is there; they never remake it
 # congestion estimate by a global route that is not kept

@@ -22,10 +22,11 @@ $(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/tree.hash
 # repair at both corners on the built tree
 CTS_SETTINGS := SYNTH_VT SYNTH_DONT_USE SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_SHARE_RADIUS HOLD_REPAIR
 $(BUILD_DIR)/cts.hash: FORCE
-	$(call stamp,flow/cts_repair.tcl flow/scan_reorder.tcl flow/hold_delays.tcl flow/legalize.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(CTS_SETTINGS))
+	$(call stamp,flow/cts_repair.tcl flow/cts_mirror.tcl flow/scan_reorder.tcl flow/hold_delays.tcl flow/legalize.tcl flow/clock_report.tcl flow/corners.tcl flow/platform.tcl constraints/func.sdc constraints/common.sdc,$(CTS_SETTINGS))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(BUILD_DIR)/cts.hash
 	$(call run,5_cts,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
+	$(call run,5_cts_mirror,$(OPENROAD) -no_init -exit flow/cts_mirror.tcl)
 
 # global route and repair on its parasitics
 GRT_SETTINGS := SYNTH_VT SYNTH_DONT_USE TOP_SIGNAL_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_UPPER GRT_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR_ROUNDS GRT_SLEW_MARGIN GRT_SETUP_STOP SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_RESERVE HOLD_SHARE_RADIUS HOLD_REPAIR

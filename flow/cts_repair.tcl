@@ -36,14 +36,5 @@ if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2 -verbose
   legalize
 }
-optimize_mirroring
-check_placement -verbose
-write_db $build/5_cts.odb
-
-estimate_parasitics -placement
-report_corner_timing $build/reports/cts_timing.txt
-tee -quiet -file $build/reports/cts_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
-tee -quiet -append -file $build/reports/cts_paths.txt {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 -corner fast}
-report_clock_latencies $build/reports/cts_latency.txt
-tee -quiet -file $build/reports/cts_area.txt {report_design_area}
-puts [exec cat $build/reports/cts_timing.txt $build/reports/cts_area.txt]
+# the repaired placement; its mirroring runs in flow/cts_mirror.tcl, in a session of its own
+write_db $build/5_2_repair.odb

@@ -21,22 +21,5 @@ source flow/legalize.tcl
 
 # legal placement
 legalize
-optimize_mirroring
-check_placement -verbose
-write_db $build/4_place.odb
-
-# reports at the slow corner, func mode
-estimate_parasitics -placement
-set reports $build/reports
-tee -quiet -file $reports/place_timing.txt {report_worst_slack -max -digits 1}
-tee -quiet -append -file $reports/place_timing.txt {report_tns -digits 1}
-tee -quiet -append -file $reports/place_timing.txt {report_worst_slack -min -digits 1}
-tee -quiet -append -file $reports/place_timing.txt {report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -digits 1}
-tee -quiet -file $reports/place_paths.txt {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
-tee -quiet -file $reports/place_area.txt {report_design_area}
-tee -quiet -file $reports/place_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-foreach file {place_timing place_area} {
-  set channel [open $reports/$file.txt]
-  puts [read $channel]
-  close $channel
-}
+# the legal placement; its mirroring runs in flow/place_mirror.tcl, in a session of its own
+write_db $build/4_2_legal.odb

@@ -30,7 +30,7 @@ The picture shows the routed block of the layout of run record 022 (flow of comm
 | power at the workload | reported | 62.9 mW (estimate: assumed macro power) | sign-off `power`, record 022 |
 | signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 022 |
 | DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 022 |
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS motion_estimator: 29 passed` with `--record` at commit a77c15f; own checks pass | runs/signoff_022.txt, runs/own_checks_022.txt, record 022 |
+| sign-off | SIGNOFF PASS from `make signoff` in a clean checkout | not met: `SIGNOFF FAIL` (`rebuilt`) from `make signoff` at commit ce7c972; `SIGNOFF PASS` with `--record` at commit a77c15f on a layout built stage by stage, which a clean build does not reproduce | runs/signoff_022_clean.txt, runs/signoff_022.txt, record 022 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -38,10 +38,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block at the present RTL is **signed off**: `signoff run --record` on the layout of record 022 ended `SIGNOFF PASS motion_estimator: 29 passed` at commit a77c15f (runs/signoff_022.txt), with setup +14.3 ps at SS and hold +5.0 ps, and every one of the project's own checks passes on it (runs/own_checks_022.txt).
-The layout was built by `make` with the flow of commit 0024b18, which a77c15f and the later commits keep unchanged: synthesis to the clock tree from an empty build folder, the stages from the tree repair onwards at commit f7cb764 and the ECO stage onwards at 0024b18, each on the previous stage's database.
-`make signoff` from an empty build folder in a fresh clone at commit ce7c972 (same flow) did not reproduce that layout: the tree-repair stage's `optimize_mirroring` ended at 461,090.6 um of HPWL against 461,089.8 um from the same inputs, and every later stage differed. Its own layout passed every check of sign-off but `rebuilt`, whose committed views are those of the signed-off layout (setup +12.3 ps, hold +9.2 ps), and every own check (runs/signoff_022_clean.txt).
-`signoff run --release` on the same layout at commit 9d79f4e ended `SIGNOFF PASS motion_estimator: 30 passed`, the record matching the committed figures in 15 of 15 (runs/signoff_022_release.txt).
+The block at the present RTL is **not signed off**: `make signoff` from an empty build folder at commit ce7c972 ended `SIGNOFF FAIL motion_estimator (not signed off): 28 passed; failed: rebuilt` (runs/signoff_022_clean.txt, record 022), and signoff/pending holds that miss.
+The layout that it built passed every other check of sign-off (setup +12.3 ps at SS, hold +9.2 ps) and every own check, but the committed views are those of an earlier layout of the same flow, built stage by stage in one build folder (record 022, `SIGNOFF PASS` with `--record` at commit a77c15f), which a clean build does not reproduce: `optimize_mirroring` at the end of the tree-repair stage gave a different result each time from identical inputs.
+The mirroring of the placement and of the tree-repair stages now runs in a session of its own on the database read back from disk (`flow/place_mirror.tcl`, `flow/cts_mirror.tcl`), which gives the same result each time (record 023); the layout of that flow and its views are being built.
 CI passes at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
 
 Three design faults were mended after the sign-off of commit 5b2fe7a (records 017 to 019), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020); the RTL has not changed since.
@@ -58,7 +57,7 @@ On copies of the routed database, a plan of 40 chains routed clean in the second
 
 What is open:
 
-- the flow does not rebuild the signed-off layout byte for byte: `optimize_mirroring` at the end of the tree-repair stage gave two results from identical inputs (stamps equal, logs equal up to DPL-0022), so a rebuild gives a layout of its own, which passed sign-off's other checks once (record 022). The cause was not looked into.
+- sign-off from a clean checkout: see the status above.
 - the hold chains before routing overshoot: below the smallest cell's 18 ps, `hold_chain` in `flow/hold_delays.tcl` takes the largest, an HB4xp67 (43 ps at FF, 120 to 171 ps at SS). A change that takes the smallest cell that covers the need (commit aafb6ec) gave a better tree stage (+12.5 ps setup, +1.7 ps hold, from -34.2 and -6.9) and global route, and its layout passed setup (+6.7 ps), hold and the clocks, but sign-off's route check found one `Corner_Spacing` marker on M4 that the detailed router had not reported, so it was reverted (c6bf89a) and the marker was not worked on (record 022).
 - every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020, and on that of record 022 `g_field[1].u_span_align.word_odd[27]_reg/SE`, then `u_cadence_detector.region_d2[632]_reg/SE`); each next attempt takes the named net's wire off and routes again, so an ECO with hold cells costs one or two routes more. The cause of the missing access point was not found.
 - the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The signed-off layout of record 022 took this path with 180 BUFx2 and routed clean in the third attempt, and its sign-off is the check of those routes.
