@@ -72,3 +72,14 @@ write_verilog -include_pwr_gnd $views/motion_estimator_physical.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/motion_estimator.spef
+
+# the header's date is left out, so that a build repeats byte for byte
+set channel [open $views/motion_estimator.spef]
+set spef [read $channel]
+close $channel
+if {![regsub {\*DATE "[^"\n]*"} $spef {*DATE "not recorded"} spef]} {
+  error "no *DATE line in $views/motion_estimator.spef"
+}
+set channel [open $views/motion_estimator.spef w]
+puts -nonewline $channel $spef
+close $channel

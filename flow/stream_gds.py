@@ -44,6 +44,10 @@ for cell in result.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"error: orphan cell {cell.name}")
         errors += 1
-result.write(os.path.join(build, "6_final.gds"))
+# no timestamps in the library and cell headers, so that a build repeats byte for byte
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+result.write(os.path.join(build, "6_final.gds"), options)
 print(f"wrote {os.path.join(build, '6_final.gds')} with {result.cells()} cells")
 sys.exit(1 if errors else 0)
