@@ -38,9 +38,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block at the present RTL is **not signed off**: `make signoff` from an empty build folder at commit ce7c972 ended `SIGNOFF FAIL motion_estimator (not signed off): 28 passed; failed: rebuilt` (runs/signoff_022_clean.txt, record 022), and signoff/pending holds that miss.
-The layout that it built passed every other check of sign-off (setup +12.3 ps at SS, hold +9.2 ps) and every own check, but the committed views are those of an earlier layout of the same flow, built stage by stage in one build folder (record 022, `SIGNOFF PASS` with `--record` at commit a77c15f), which a clean build does not reproduce: `optimize_mirroring` at the end of the tree-repair stage gave a different result each time from identical inputs.
-The mirroring of the placement and of the tree-repair stages now runs in a session of its own on the database read back from disk (`flow/place_mirror.tcl`, `flow/cts_mirror.tcl`), which gives the same result each time (record 023); the layout of that flow and its views are being built.
+The block at the present RTL is **not signed off** until `make signoff` from a clean checkout ends `SIGNOFF PASS`: the last such run, at commit ce7c972, ended `SIGNOFF FAIL motion_estimator (not signed off): 28 passed; failed: rebuilt` (runs/signoff_022_clean.txt, record 022), because the tree-repair stage's `optimize_mirroring` gave a different result each time from identical inputs, so the committed views were those of another build.
+The mirroring now runs in a session of its own on the database read back from disk (`flow/place_mirror.tcl`, `flow/cts_mirror.tcl`), and the GDS and SPEF carry no date; two builds from clean clones then gave the same files at every stage (record 023).
+The views of that build are committed at commit d575935, and signoff/pending is empty; `make signoff` from a clean checkout at that commit is the run that decides.
 CI passes at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
 
 Three design faults were mended after the sign-off of commit 5b2fe7a (records 017 to 019), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020); the RTL has not changed since.
