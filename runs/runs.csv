@@ -98,3 +98,6 @@ signoff_022,a77c15f,signoff --record (whole),14.3,0,5.0,0,0,8750.5,,"SIGNOFF PAS
 signoff_022_release,9d79f4e,signoff run --release (whole) on the layout of record 022,14.3,0,5.0,0,0,8750.5,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 022)"
 ci_269bd21,269bd21,CI,,,,,,,,"16 passed, 0 failed, 11 min from a fresh clone with an empty HOME (record 022)"
 signoff_022_clean,ce7c972,make signoff from an empty build folder (fresh clone),12.3,0,9.2,0,0,8688.9,,"SIGNOFF FAIL: 28 passed; failed rebuilt only (layout differs from the signed-off one from optimize_mirroring in the tree-repair stage onwards); own checks all pass (record 022)"
+repeat_023,ce7c972,tree repair four times from one tree database,,,,,,,,"every database up to optimize_mirroring the same; the mirroring gave four results (HPWL 461087.8 to 461089.0 um); in a session of its own on the database read back, three of three the same (record 023)"
+build_023ab,665ddd2,make gds views twice side by side from empty build folders (fresh clones),7.1,0,-3.3,0,0,,,"ECO figures (6 swaps, 12 BUFx2, route clean in attempt 1); every stage database and the LEF, Liberty, SDC and netlists the same in both; GDS and SPEF differed by dates only, fixed in da3fa4d (record 023)"
+signoff_023a,da3798a,signoff run (whole) on the build of 665ddd2/da3fa4d,6.3,0,5.3,0,0,8706.8,,"SIGNOFF PASS, 30 passed, with the views committed at d575935 (record 023)"
