@@ -93,3 +93,48 @@ Stage figures of that build (flow reports, slow and fast corners on the estimate
 
 Its views (Liberty at SS and FF; the LEF is unchanged) are committed at d575935, with signoff/pending empty.
 ``signoff run`` (without ``--record``) on that build folder at commit da3798a, with the lock beside the checkout, ended ``SIGNOFF PASS motion_estimator: 30 passed`` (23:21 to 23:38): setup +6.3 ps at SS (``pass_in_data[455]`` to ``u_pass_through.first_stage[455]_reg/D``), hold +5.3 ps at FF, cell area 8,706.8 um2, wire 572,090 um, power 62.6 mW (estimate).
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_OUT=...`` in a fresh clone at commit da3798a (flow of da3fa4d, views of d575935, the README alone changed since), with an empty build folder and the specification's lock beside the clone, ran from 23:20:54 to 00:39:28: the flow to the views in 59 minutes (detailed route 19 minutes on 12 threads, ECO route clean in its first attempt), the sign-off run in 15 and the own checks in 4.
+Every stage's database and every view came out byte for byte as in the two builds above (third build).
+The sign-off run inside it (runs/signoff_023.txt) ended::
+
+  SIGNOFF PASS motion_estimator: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and ``make own-checks`` passed every check (runs/own_checks_023.txt); make exited 0.
+Figures (runs/signoff.csv, written by that run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - record 022 (built stage by stage)
+     - record 023 (make signoff, clean checkout)
+   * - setup at SS
+     - +14.3 ps
+     - +6.3 ps, ``pass_in_data[455]`` to ``u_pass_through.first_stage[455]_reg/D``
+   * - hold
+     - +5.0 ps
+     - +5.3 ps at FF (+5.7 SS, +8.1 TT)
+   * - cell area
+     - 8,750.5 um2
+     - 8,706.8 um2
+   * - wire
+     - 581,700 um
+     - 572,090 um
+   * - power (estimate)
+     - 62.9 mW
+     - 62.6 mW
+   * - ECO
+     - 180 BUFx2, route clean in attempt 3
+     - 6 swaps, 12 BUFx2, route clean in attempt 1
+   * - ``core_clk`` register skew, SS / FF
+     - 56.1 / 55.6 ps
+     - 56.1 / 55.6 ps (the tree stage is the same)
+   * - SRAM input leads, SS / FF
+     - 87.4-116.6 / 47.5-66.7 ps
+     - 87.4-116.6 / 47.5-66.7 ps
+
+Setup at SS is 8 ps less than on record 022's layout, which came from another mirroring of the same repaired placement; it is met.

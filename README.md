@@ -8,29 +8,29 @@ The block is hardened flat on ASAP7 at 1.0 GHz with nine SRAM macros and is deli
 
 ![routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of the layout of run record 022 (flow of commit 0024b18), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
+The picture shows the routed block of the layout of run record 023 (`make signoff` from a clean checkout at commit da3798a), with the standard cells coloured by unit, the SRAM macros outlined and named, and the supplies, fill and taps left out (`scripts/layout_image.py`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 022 |
-| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 022 |
-| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 022 |
+| functional bench, twelve runs of fifteen cases | pass | pass (the random back-pressure run `backpressure +seed=1` is bit-exact to the model) | sign-off `bench`, record 023 |
+| coverage, lines and branches | 90% | pass | sign-off `coverage`, record 023 |
+| mutants, all and control | 85% and 70% | pass; the survivors of record 017 (3, 19, 28) survive again as 3, 20 and 29 and change no port (record 010) | sign-off `mutants`, record 023 |
 | sustained throughput, 1,000 blocks | at most 45 cycles a block | 42.4 | bench `workload` |
-| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 022 |
+| size | about 50,000 cells | 47,728 cells at `LANES` = 5 after synthesis (sign-off counts 44,127 against its ceiling of 100,000) | synthesis; sign-off `size`, record 023 |
 | outline | die at most 35,700 um2, core frozen at the RTL freeze | core 225.99 x 150.66 um, die 230.31 x 154.98 um (35,693 um2) | floorplan, sign-off `goals` |
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +14.3 ps | sign-off `slack`, record 022 |
-| hold at SS, TT and FF, 8 ps | slack at least 0 | +5.0 ps | sign-off `slack`, record 022 |
-| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 022 |
-| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 56.1 ps and 55.6 ps; port registers within 50 ps of the mean at every corner | `scripts/clock_report.tcl`; sign-off `clocks`, record 022 |
-| clock slew at TT | at most 60 ps | pass (at most 60 ps at TT) | sign-off `clocks`, record 022 |
-| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.6 ps at SS, 47.5 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 022 |
-| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 022 |
-| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 022 |
-| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 022 |
-| power at the workload | reported | 62.9 mW (estimate: assumed macro power) | sign-off `power`, record 022 |
-| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 022 |
-| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 022 |
-| sign-off | SIGNOFF PASS from `make signoff` in a clean checkout | not met: `SIGNOFF FAIL` (`rebuilt`) from `make signoff` at commit ce7c972; `SIGNOFF PASS` with `--record` at commit a77c15f on a layout built stage by stage, which a clean build does not reproduce | runs/signoff_022_clean.txt, runs/signoff_022.txt, record 022 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 | +6.3 ps | sign-off `slack`, record 023 |
+| hold at SS, TT and FF, 8 ps | slack at least 0 | +5.3 ps | sign-off `slack`, record 023 |
+| scan shift at 100 MHz | timed, every chain shifts | timing as in the hold row; all 16 chains shift, 10,793 of 10,793 flops | sign-off `slack` mode `shift`; `scripts/scan_shift.sh`, record 023 |
+| clock skew, `core_clk` | at most 80 ps at SS and 60 ps at FF | 56.1 ps and 55.6 ps; port registers within 50 ps of the mean at every corner | `scripts/clock_report.tcl`; sign-off `clocks`, record 023 |
+| clock slew at TT | at most 60 ps | pass (at most 60 ps at TT) | sign-off `clocks`, record 023 |
+| SRAM input lead | 15 to 120 ps at SS, 40 to 120 ps at FF | 87.4 to 116.6 ps at SS, 47.5 to 66.7 ps at FF | `scripts/clock_report.tcl`, record 023 |
+| slew, capacitance, port buffers | kit and SDC limits, a buffer at every port | pass at SS, TT and FF | sign-off `electrical`, record 023 |
+| SLVT share | at most 25% of cells | 0% | `scripts/vt_share.py`, record 023 |
+| static drop per rail | at most 2% | pass (estimate: assumed macro power) | sign-off `ir`, record 023 |
+| power at the workload | reported | 62.6 mW (estimate: assumed macro power) | sign-off `power`, record 023 |
+| signal layers | M1 to M7 | M2 to M7 routed, supplies to M9 | sign-off `routing`, record 023 |
+| DRC and LVS | no class beyond a stock block's | pass on the whole run's draw, 77 of 384 windows; LVS pass | sign-off `drc` and `lvs`, record 023 |
+| sign-off | SIGNOFF PASS from `make signoff` in a clean checkout | `SIGNOFF PASS motion_estimator: 29 passed` (`--record`) from `make signoff` in a fresh clone at commit da3798a, empty build folder; own checks pass | runs/signoff_023.txt, runs/own_checks_023.txt, record 023 |
 
 Figures that rest on the SRAM macros' typical-only timing views (all timing inside the block, which derates the macros by 10%) or on the assumed macro power (power, static drop, the supply current) are estimates.
 
@@ -38,29 +38,25 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-The block at the present RTL is **not signed off** until `make signoff` from a clean checkout ends `SIGNOFF PASS`: the last such run, at commit ce7c972, ended `SIGNOFF FAIL motion_estimator (not signed off): 28 passed; failed: rebuilt` (runs/signoff_022_clean.txt, record 022), because the tree-repair stage's `optimize_mirroring` gave a different result each time from identical inputs, so the committed views were those of another build.
-The mirroring now runs in a session of its own on the database read back from disk (`flow/place_mirror.tcl`, `flow/cts_mirror.tcl`), and the GDS and SPEF carry no date; two builds from clean clones then gave the same files at every stage (record 023).
-The views of that build are committed at commit d575935, and signoff/pending is empty; `make signoff` from a clean checkout at that commit is the run that decides.
-CI passes at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
+The block at the present RTL is **signed off**: `make signoff` in a fresh clone at commit da3798a, from an empty build folder and with the specification's lock beside the clone, built the layout and its views in 59 minutes, and its sign-off run ended `SIGNOFF PASS motion_estimator: 29 passed` (`--record`; runs/signoff_023.txt), with setup +6.3 ps at SS and hold +5.3 ps; every one of the project's own checks passed in the same run (runs/own_checks_023.txt), and make exited 0.
+signoff/pending is empty.
+The commits after da3798a change only this README and the run records, no stage input and no view.
 
-Three design faults were mended after the sign-off of commit 5b2fe7a (records 017 to 019), each with a bench run that fails on the RTL of commit 15d6311 and passes now (record 020); the RTL has not changed since.
-The layouts of records 020 and 021 missed clock slew at TT, then setup on the pass-through inputs and one port skew.
-The clock slew was mended at the tree stage (`flow/clock_sides.tcl`, record 021).
-The setup miss came from the flow's own timing: the tree-repair, global-route and ECO stages read the SDC before the parasitics, so the port budgets' reference register was picked on a timing without wires and the input paths read up to 30 ps off sign-off; the SDC is now read after them (commit f7cb764).
-The ECO stage gives an endpoint that needs at most 10 ps of hold one BUFx2 (commit 0024b18) instead of the largest hold cell (record 022).
+`make` repeats: three builds from empty build folders (two side by side at commits 665ddd2 and da3fa4d, and the one inside `make signoff`) gave the same file at every stage from the synthesised netlist to the final database, GDS and hand-off views (record 023).
+The committed views (`views/`) are those files.
 
-What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap and hold ECO; the hand-off views of the layout of record 022; sign-off; and every one of the project's own checks.
+What is closed: the RTL (frozen at commit 191c2ea, with one later change of the output word's reserved bits, commit d49974b, and the three mends of record 020, commits 4ffa181, 2fcb508 and 2341dc9), the reference model and the testbench with twelve runs of fifteen cases; the flow from RTL to a routed GDS with the frozen outline, port buffers, scan, a leaf-balanced clock tree with the SRAMs clocked ahead of their registers, hold repair before routing, electrical repair with a slew margin on the global routes, global routing without overflow, detailed routing without violations and a threshold-swap and hold ECO; the hand-off views; sign-off from a clean checkout; and every one of the project's own checks.
 
-The ECO stage's hold-delay insertion now routes clean on test plans (record 019): each detailed route of the touched nets runs in an openroad process of its own (`flow/eco_route.sh`), since in one session a route after one that stopped on DRT-1231 began with the stopped route's violations and never cleared them.
-On copies of the routed database, a plan of 40 chains routed clean in the second attempt (48, 1, 1, 0 violations; 54 min) and one of 120 chains too (92, 4, 4, 1, 1, 0; 60 min).
-`make eco-test` repeats the 120-chain test (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`); run through `make` on the rebuilt database of record 019 it exited 0 in 46 minutes on 8 threads, clean in the second attempt. Its plan names endpoints of the netlist of commit 15d6311 and runs at that commit; it is outside the build and CI, and it was not written again or run on the present netlist.
+`make eco-test` applies a committed plan of 120 hold chains (`tests/cases/eco_hold_120.tcl`, written by `make eco-test-plan`) to a copy of the routed database with the ECO stage's own scripts, and fails unless a route attempt ends clean. Its plan names endpoints of the netlist of commit 15d6311 and runs at that commit (record 019: clean in the second attempt); it is outside the build and CI, and it was not written again or run on the present netlist.
 
 What is open:
 
-- sign-off from a clean checkout: see the status above.
-- the hold chains before routing overshoot: below the smallest cell's 18 ps, `hold_chain` in `flow/hold_delays.tcl` takes the largest, an HB4xp67 (43 ps at FF, 120 to 171 ps at SS). A change that takes the smallest cell that covers the need (commit aafb6ec) gave a better tree stage (+12.5 ps setup, +1.7 ps hold, from -34.2 and -6.9) and global route, and its layout passed setup (+6.7 ps), hold and the clocks, but sign-off's route check found one `Corner_Spacing` marker on M4 that the detailed router had not reported, so it was reverted (c6bf89a) and the marker was not worked on (record 022).
-- every detailed route on a routed database, the ECO's first attempt included, stops on DRT-1231 at an untouched scan-enable pin (`u_fetch_unpack.block_current[146]_reg/SE` on the layout of record 019, `u_pass_through.first_stage[184]_reg/SE` on that of record 020, and on that of record 022 `g_field[1].u_span_align.word_odd[27]_reg/SE`, then `u_cadence_detector.region_d2[632]_reg/SE`); each next attempt takes the named net's wire off and routes again, so an ECO with hold cells costs one or two routes more. The cause of the missing access point was not found.
-- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes, and only the 40 endpoints of the 40-chain test were timed after it (hold 8.4 to 53.7 ps). The signed-off layout of record 022 took this path with 180 BUFx2 and routed clean in the third attempt, and its sign-off is the check of those routes.
+- the hold chains before routing overshoot: below the smallest cell's 18 ps, `hold_chain` in `flow/hold_delays.tcl` takes the largest, an HB4xp67 (43 ps at FF, 120 to 171 ps at SS). A change that takes the smallest cell that covers the need (commit aafb6ec) gave a better tree stage and global route, but its layout had one `Corner_Spacing` marker on M4 in sign-off's route check that the detailed router had not reported; it was reverted and the marker was not worked on (record 022).
+- a detailed route on a routed database can stop on DRT-1231 at an untouched scan-enable pin (seen on the ECO routes of records 016 to 022; the ECO route of record 023 was clean in its first attempt); the ECO stage then takes the named net's wire off and routes again, in a new process, up to `ECO_ROUTE_ATTEMPTS` times. The cause of the missing access point was not found.
+- the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes. The signed-off layout's own ECO routes (12 hold cells) are checked by its sign-off.
+- why `optimize_mirroring` depends on what the session did before it was not traced: the OpenROAD in use is a binary without sources. The flow runs it first in a session of its own, where it repeated in every run (record 023).
+- `signoff run --release` has not yet been run on this layout.
+- CI has not yet been run at these commits; it last passed at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
 
 ## Layout of the repository
 
@@ -98,7 +94,7 @@ The steps run side by side: the flow through placement runs on 12 threads while 
 Each step prints its line when it ends, so the order of the lines varies from run to run, and its log is `build/ci/NAME.log`.
 From an empty build folder CI took 11 minutes at commit 269bd21 (16 passed, 0 failed; record 022), against 31 minutes with the steps in sequence at an earlier commit.
 
-`make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (about two hours, with the detailed route on 12 threads).
+`make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (59 minutes with the views in record 023, the detailed route on 12 threads).
 The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database, and `flow/eco_route.sh` routes the touched nets, each attempt in a process of its own, at most `ECO_ROUTE_ATTEMPTS` (4) times, taking the wires off the nets that the last attempt named; with no attempt clean the flow stops.
 `make views` writes the hand-off views into `build/motion_estimator/views/`, and `make views-check` reads each back with the tool that consumes it.
 `make signoff` rebuilds from an empty build folder with the views, runs the whole `signoff run` with `--record`, and then every one of the project's own checks on the final database (scan shift, region utilization, clock report at SS and FF, cell census, SLVT share, floorplan, four-state and `LANES` runs).
