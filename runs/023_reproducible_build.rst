@@ -138,3 +138,8 @@ Figures (runs/signoff.csv, written by that run):
      - 87.4-116.6 / 47.5-66.7 ps
 
 Setup at SS is 8 ps less than on record 022's layout, which came from another mirroring of the same repaired placement; it is met.
+
+``signoff run --release`` on the same build folder, in that clone updated to commit 4043964 (README and run records only), ended ``SIGNOFF PASS motion_estimator: 30 passed``, the record compared in 15 of 15 figures (runs/signoff_023_release.txt).
+CI (``.ci/run`` in a fresh clone at commit 4043964 with an empty HOME) ended 16 passed, 0 failed, in 13 minutes, beside the release run.
+
+Open after this record: why ``optimize_mirroring`` depends on the session's history (the binary has no sources); the hold-chain overshoot and the DRT-1231 stops of earlier records, which this record did not work on.

@@ -102,3 +102,5 @@ repeat_023,ce7c972,tree repair four times from one tree database,,,,,,,,"every d
 build_023ab,665ddd2,make gds views twice side by side from empty build folders (fresh clones),7.1,0,-3.3,0,0,,,"ECO figures (6 swaps, 12 BUFx2, route clean in attempt 1); every stage database and the LEF, Liberty, SDC and netlists the same in both; GDS and SPEF differed by dates only, fixed in da3fa4d (record 023)"
 signoff_023a,da3798a,signoff run (whole) on the build of 665ddd2/da3fa4d,6.3,0,5.3,0,0,8706.8,,"SIGNOFF PASS, 30 passed, with the views committed at d575935 (record 023)"
 signoff_023,da3798a,make signoff from an empty build folder (fresh clone),6.3,0,5.3,0,0,8706.8,,"SIGNOFF PASS, 29 passed (--record); own checks all pass; make exit 0; every stage and view byte for byte as in build_023ab (record 023)"
+signoff_023_release,4043964,signoff run --release (whole) on the layout of record 023,6.3,0,5.3,0,0,8706.8,,"SIGNOFF PASS, 30 passed, record compared with the committed figures (15 of 15), pending list empty (record 023)"
+ci_4043964,4043964,CI,,,,,,,,"16 passed, 0 failed, 13 min from a fresh clone with an empty HOME (record 023)"

@@ -40,6 +40,8 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 The block at the present RTL is **signed off**: `make signoff` in a fresh clone at commit da3798a, from an empty build folder and with the specification's lock beside the clone, built the layout and its views in 59 minutes, and its sign-off run ended `SIGNOFF PASS motion_estimator: 29 passed` (`--record`; runs/signoff_023.txt), with setup +6.3 ps at SS and hold +5.3 ps; every one of the project's own checks passed in the same run (runs/own_checks_023.txt), and make exited 0.
 signoff/pending is empty.
+`signoff run --release` on the same build folder at commit 4043964 ended `SIGNOFF PASS motion_estimator: 30 passed`, the record matching the committed figures in 15 of 15 (runs/signoff_023_release.txt).
+CI passes at commit 4043964 (16 passed, 0 failed, 13 minutes, fresh clone, empty HOME).
 The commits after da3798a change only this README and the run records, no stage input and no view.
 
 `make` repeats: three builds from empty build folders (two side by side at commits 665ddd2 and da3fa4d, and the one inside `make signoff`) gave the same file at every stage from the synthesised netlist to the final database, GDS and hand-off views (record 023).
@@ -55,8 +57,6 @@ What is open:
 - a detailed route on a routed database can stop on DRT-1231 at an untouched scan-enable pin (seen on the ECO routes of records 016 to 022; the ECO route of record 023 was clean in its first attempt); the ECO stage then takes the named net's wire off and routes again, in a new process, up to `ECO_ROUTE_ATTEMPTS` times. The cause of the missing access point was not found.
 - the ECO test databases were not put through sign-off: the router's count of 0 violations is the only check of their routes. The signed-off layout's own ECO routes (12 hold cells) are checked by its sign-off.
 - why `optimize_mirroring` depends on what the session did before it was not traced: the OpenROAD in use is a binary without sources. The flow runs it first in a session of its own, where it repeated in every run (record 023).
-- `signoff run --release` has not yet been run on this layout.
-- CI has not yet been run at these commits; it last passed at commit 269bd21 (16 passed, 0 failed, 11 minutes, fresh clone, empty HOME).
 
 ## Layout of the repository
 
@@ -92,7 +92,7 @@ It runs sign-off's function checks (lock, design, bench, coverage, mutants), the
 Each of the project's own checks is also run once on a bad input, where it must fail.
 The steps run side by side: the flow through placement runs on 12 threads while sign-off's function checks, the model's tests and the four-state and `LANES` simulations run beside it, and the checks on the placed database start when the flow ends.
 Each step prints its line when it ends, so the order of the lines varies from run to run, and its log is `build/ci/NAME.log`.
-From an empty build folder CI took 11 minutes at commit 269bd21 (16 passed, 0 failed; record 022), against 31 minutes with the steps in sequence at an earlier commit.
+From an empty build folder CI took 13 minutes at commit 4043964 (16 passed, 0 failed; record 023), against 31 minutes with the steps in sequence at an earlier commit.
 
 `make place` runs the flow to the placed database in `build/motion_estimator/`, and `make` continues through the clock tree, global and detailed routing, the ECO stage and finishing to the GDS (59 minutes with the views in record 023, the detailed route on 12 threads).
 The ECO stage times the extracted routes in the slow, typical and fast corners, swaps RVT cells on failing setup paths to their LVT twins where the cell keeps 15 ps of hold slack, and plans delay chains for hold endpoints under 5 ps that their setup slack can pay for; `flow/eco_apply.tcl` applies both to the routed database, and `flow/eco_route.sh` routes the touched nets, each attempt in a process of its own, at most `ECO_ROUTE_ATTEMPTS` (4) times, taking the wires off the nets that the last attempt named; with no attempt clean the flow stops.
